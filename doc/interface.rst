@@ -1,0 +1,598 @@
+Laager-SLD interface
+====================
+
+Laager-SLD takes structured-light frames from an image sensor, keeps a 64-bit
+state word for every pixel and projector in SRAM, and after the last frame of a
+sequence sends one unwrapped phase per pixel with the projector that it came
+from. This document gives everything that can be seen at the pins and in the
+registers. The implementation plan is in ``plan.rst``.
+
+Ports
+-----
+
+Every signal port has its own pad. Pads on the result bus are 30 mA output
+pads, every input is a plain input pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - timed against
+     - function
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 115 MHz in function, 25 MHz in scan shift
+   * - ``pix_clk``
+     - in
+     -
+     - pixel clock from the sensor, 100 MHz, asynchronous to ``core_clk``
+   * - ``pix_d0[9:0]``
+     - in
+     - ``pix_clk`` rise, 4.5 ns
+     - even pixel of a pair
+   * - ``pix_d1[9:0]``
+     - in
+     - ``pix_clk`` rise, 4.5 ns
+     - odd pixel of a pair
+   * - ``pix_fval``
+     - in
+     - ``pix_clk`` rise, 4.5 ns
+     - frame valid
+   * - ``pix_lval``
+     - in
+     - ``pix_clk`` rise, 4.5 ns
+     - line valid
+   * - ``pix_sstart``
+     - in
+     - ``pix_clk`` rise, 4.5 ns
+     - sequence start
+   * - ``res_clk``
+     - out
+     -
+     - ``pix_clk`` forwarded with the results
+   * - ``res_d0[17:0]``
+     - out
+     - ``res_clk`` rise, 5.0 ns before
+     - result of the even pixel, ``{source[1:0], phase[15:0]}``
+   * - ``res_d1[17:0]``
+     - out
+     - ``res_clk`` rise, 5.0 ns before
+     - result of the odd pixel
+   * - ``res_valid``
+     - out
+     - ``res_clk`` rise, 5.0 ns before
+     - a result pair is on ``res_d0`` and ``res_d1``
+   * - ``res_ready``
+     - in
+     - asynchronous
+     - the receiver can take pairs, see `Result port`_
+   * - ``ring_clk``
+     - in
+     -
+     - register ring clock, 20 MHz, asynchronous
+   * - ``ring_in``
+     - in
+     - ``ring_clk`` rise, 22 ns
+     - ring frames from the previous chip
+   * - ``ring_out``
+     - out
+     - ``ring_clk`` rise, 22 ns
+     - ring frames to the next chip
+   * - ``rst_n``
+     - in
+     - ``core_clk`` rise, 3.5 ns
+     - chip reset, active low
+   * - ``test_mode``
+     - in
+     - static
+     - 1 selects scan test
+   * - ``scan_en``
+     - in
+     - ``core_clk``
+     - scan shift enable, read only while ``test_mode`` is 1
+
+The supply pads are five VDD and five VSS pads for the core and two IOVDD and
+two IOVSS pads for the pad ring. Their places are in the pad map of
+``plan.rst``.
+
+In scan test (``test_mode`` = 1) every register runs on ``core_clk``. The
+sixteen scan inputs are ``pix_d0[7:0]`` (chains 0 to 7) and ``pix_d1[7:0]``
+(chains 8 to 15), and the sixteen scan outputs are ``res_d0[15:0]``. The
+other result outputs are then held at 0.
+
+Pixel port
+----------
+
+The sensor sends two pixels on every rising edge of ``pix_clk``. A pair is
+taken on an edge where ``pix_fval`` and ``pix_lval`` are both high. Pixel
+``2p`` of the window arrives on ``pix_d0`` and pixel ``2p+1`` on ``pix_d1``
+in the ``p``-th pair of the frame. A frame is the time between the rise and
+the fall of ``pix_fval``, and it must hold exactly 2,048 pixels (1,024
+pairs). ``pix_lval`` may fall anywhere inside a frame, so the window can be
+sent as several lines.
+
+A sequence is 30 frames. Frame ``j`` (0 to 29) belongs to projector A when
+``j`` is even and to projector B when it is odd, and its type is
+``f = j div 2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``f``
+     - frame
+   * - 0
+     - bright
+   * - 1
+     - dark
+   * - 2 to 9
+     - Gray-code bits G7 (``f`` = 2) down to G0 (``f`` = 9)
+   * - 10
+     - complementary Gray frame C
+   * - 11 to 14
+     - phase shifts I0, I1, I2, I3
+
+A sequence start is a rising edge of ``pix_clk`` with ``pix_sstart`` high and
+``pix_fval`` low, where the edge before had ``pix_sstart`` low. Holding
+``pix_sstart`` high for several cycles gives one start, and ``pix_sstart``
+while ``pix_fval`` is high is ignored. The next frame is frame 0 of the new
+sequence.
+
+The sensor must keep these gaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - minimum
+   * - ``pix_fval`` low between two frames
+     - 16 ``pix_clk`` cycles
+   * - ``pix_sstart`` rise after a ``pix_fval`` fall
+     - 2 cycles
+   * - ``pix_fval`` rise after a sequence start
+     - 2 cycles
+   * - first frame after the last frame of a sequence that was accepted
+     - the decode pass, 1,100 ``pix_clk`` cycles after the fall of ``pix_fval``
+
+A frame that holds more than 2,048 pixels keeps the first 2,048, and the rest
+are discarded. A frame with any other count than 2,048 is a frame error: its
+sequence becomes bad, ``ERRORS.FRAME_ERROR`` is set and ``FRAME_ERROR_COUNT``
+counts it. The pixel FIFO holds 16 entries, and a pair that finds it full is
+lost, sets ``ERRORS.PIXEL_OVERFLOW`` and makes the frame a frame error. This
+can't happen at 100 MHz with ``core_clk`` at 115 MHz.
+
+Sequences and windows
+---------------------
+
+Every sequence start that the chip sees gives exactly one window of 1,024
+result pairs on the result port, and windows leave in the order of their
+starts. The chip sees a start while it is out of reset and memory BIST is not
+running. What happens to a start depends on the sequence before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - when the start arrives
+     - the start
+     - the sequence before it
+   * - no sequence in progress, no decode pass running or waiting
+     - accepted
+     -
+   * - before the 30th frame of the current sequence has ended
+     - accepted
+     - becomes bad
+   * - after the 30th frame has ended and before its decode pass has ended
+     - dropped
+     - unchanged
+
+A dropped start sets ``ERRORS.SEQUENCE_DROPPED``, counts in ``DROP_COUNT``, and
+its frames are ignored. Frames that arrive when no sequence is accepted, and
+frames after the 30th, are ignored and set ``ERRORS.STRAY_FRAME``.
+
+An accepted sequence with 30 good frames is decoded: the decode pass reads and
+clears all 2,048 state words of both projectors and writes its window. The
+window of a bad or dropped sequence has source 0 and phase 0 in every result.
+It is made without reading the banks, so it never waits for a decode pass.
+
+Up to 255 windows can be owed at once, for example while the receiver holds
+``res_ready`` low and starts keep coming. A start beyond that sets
+``ERRORS.WINDOW_OVERFLOW`` and gives no window.
+
+Pixel state and decode
+----------------------
+
+Each pixel keeps one state word for projector A and one for B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 10:0
+     - ``level``
+     - bright, then bright plus dark (unsigned)
+   * - 21:11
+     - ``modulation``
+     - bright minus dark (signed)
+   * - 30:22
+     - ``code``
+     - ``{G7 .. G0, C}``, G7 in bit 30
+   * - 42:31
+     - ``sine``
+     - I1 minus I3 (signed)
+   * - 54:43
+     - ``cosine``
+     - I0 minus I2 (signed)
+   * - 55
+     - ``saturated``
+     - some frame had the pixel at or above ``SAT_LEVEL``
+   * - 59:56
+     - ``count``
+     - frames that updated the word
+   * - 63:60
+     -
+     - 0
+
+With ``x`` the pixel value (0 to 1,023) and ``s`` the flag ``x >= SAT_LEVEL``,
+a frame of type ``f`` updates the word as follows. Every update ORs ``s`` into
+``saturated`` and adds one to ``count``, except the bright frame, which writes
+the whole word without reading it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``f``
+     - update
+   * - 0
+     - ``level = x``, ``count = 1``, ``saturated = s``, every other field 0
+   * - 1
+     - ``level = level + x``, ``modulation = level - x``
+   * - 2 to 10
+     - bit ``10 - f`` of ``code`` is ``2x > level``
+   * - 11, 12, 13, 14
+     - ``cosine += x``, ``sine += x``, ``cosine -= x``, ``sine -= x``
+
+The decode of one projector's word runs in these steps.
+
+1. The projector is valid when ``count`` is 15, ``saturated`` is 0 and
+   ``modulation >= MIN_MODULATION`` (a signed compare).
+2. ``k1`` is the binary value of the 8-bit Gray code ``code[8:1]``, and
+   ``V2`` the binary value of the 9-bit Gray code ``code[8:0]``.
+   ``k2 = (V2 + 1) div 2``.
+3. The wrapped phase ``w`` (0 to 255, a full turn is 256) is the CORDIC
+   arctangent of ``(cosine, sine)`` below.
+4. The period index is ``k = k2`` for ``w < 64``, ``k = k1`` for
+   ``64 <= w < 192`` and ``k = k2 - 1`` for ``w >= 192``.
+5. At the ends of the pattern ``k`` can reach -1 or 256. The projector is then
+   not valid, because the pixel lies outside the coded range.
+6. The unwrapped phase is ``p = 256 k + w``.
+
+The arctangent is defined bit-exactly. ``x = cosine`` and ``y = sine`` are
+held as 15-bit signed values and ``z`` as a 16-bit angle (65,536 is a full
+turn, arithmetic modulo 65,536). First, if ``x < 0``, then ``x = -x``,
+``y = -y`` and ``z = 32768``, else ``z = 0``. Then for ``i`` from 0 to 11,
+with ``>>>`` an arithmetic shift right:
+
+- if ``y >= 0``: ``x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]``
+- else: ``x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]``
+
+with ``T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5``, the
+rounded ``atan(2^-i)`` in 1/65,536 of a turn. Finally
+``w = ((z + 128) >> 8) mod 256``.
+
+Fusion then gives the result of the pixel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - A valid
+     - B valid
+     - result
+     - source
+   * - yes
+     - yes, ``|pA - pB| <= AGREE_TOLERANCE``
+     - ``(pA + pB) div 2``
+     - 3
+   * - yes
+     - yes, further apart
+     - the one with the larger modulation, A on a tie
+     - 1 or 2
+   * - yes
+     - no
+     - ``pA``
+     - 1
+   * - no
+     - yes
+     - ``pB``
+     - 2
+   * - no
+     - no
+     - 0
+     - 0
+
+``model/laager_model.py`` is the bit-exact reference of all of this.
+
+A window is decoded with the parameters that the core held at the accepted
+start of its sequence. A write to ``MIN_MODULATION``, ``AGREE_TOLERANCE`` or
+``SAT_LEVEL`` reaches the core within 1 us of the end of its ring frame and
+applies from the next accepted start on, so a window never mixes two settings.
+
+Result port
+-----------
+
+Results leave on the rising edge of ``pix_clk`` and are forwarded with
+``res_clk``, so the receiver captures ``res_d0``, ``res_d1`` and ``res_valid``
+on the rising edge of ``res_clk``. A pair is transferred on every ``res_clk``
+edge at which ``res_valid`` is high. Pair ``i`` of a window holds pixel ``2i``
+on ``res_d0`` and pixel ``2i+1`` on ``res_d1``, and pair 0 of a window follows
+pair 1,023 of the window before it.
+
+``res_ready`` is synchronized to ``pix_clk``, so the transmitter reacts to it
+late. When ``res_ready`` is low at a ``res_clk`` edge ``e``, at most N = 4
+pairs are transferred at the edges after ``e`` until ``res_ready`` is seen high
+again. The receiver must therefore drop ``res_ready`` while it still has room
+for four pairs. After ``res_ready`` rises, the first pair can follow up to
+four edges later.
+
+Register ring
+-------------
+
+The chips of the camera head share one serial ring. A frame is 31 bits, sent
+one bit per ``ring_clk`` cycle and sampled on the rising edge. The line is 0
+when idle, and each field is sent least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1
+     - start, 1
+   * - 4
+     - ``hop``, the number of chips still to pass
+   * - 1
+     - ``read``, 1 for a read and 0 for a write
+   * - 7
+     - ``address``
+   * - 16
+     - ``data``
+   * - 1
+     - ``parity``, even over ``hop``, ``read``, ``address`` and ``data``
+   * - 1
+     - stop, 1
+
+Frames may follow each other with one idle bit between them. Each chip sends
+every frame on, 3 ``ring_clk`` cycles later, with ``hop`` decremented by one
+(modulo 16). A chip that receives ``hop`` = 0 is the target. On a read it
+replaces ``data`` by the register's value as the frame passes, and on a write
+it writes ``data`` into the register once the stop bit has arrived. A frame is
+taken only with correct parity and a stop bit of 1. The outgoing parity bit is
+the received one corrected for the bits that the chip changed, so a frame that
+arrived with bad parity leaves with bad parity. A read of an address that is
+not in the map returns 0, and a write to it or to a read-only register does
+nothing.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``CHIP_ID``
+     - read
+     - 0x51D0
+     - fixed identifier
+   * - 0x01
+     - ``CONTROL``
+     - write
+     - 0
+     - commands, see below; reads 0
+   * - 0x02
+     - ``MIN_MODULATION``
+     - read, write
+     - 16
+     - bits 9:0, smallest modulation of a valid projector
+   * - 0x03
+     - ``AGREE_TOLERANCE``
+     - read, write
+     - 64
+     - bits 15:0, largest difference of two phases that are averaged
+   * - 0x04
+     - ``SAT_LEVEL``
+     - read, write
+     - 1020
+     - bits 9:0, pixel value that counts as saturated
+   * - 0x08
+     - ``STATUS``
+     - read
+     - 0
+     - state, see below
+   * - 0x09
+     - ``ERRORS``
+     - read
+     - 0
+     - sticky error flags, see below
+   * - 0x0A
+     - ``FRAME_ERROR_COUNT``
+     - read
+     - 0
+     - frame errors, saturating at 65,535
+   * - 0x0B
+     - ``DROP_COUNT``
+     - read
+     - 0
+     - dropped sequence starts, saturating at 65,535
+   * - 0x0C
+     - ``WINDOW_COUNT``
+     - read
+     - 0
+     - windows written into the result buffer, modulo 65,536
+   * - 0x0D
+     - ``BIST_FAIL``
+     - read
+     - 0
+     - bits 7:0, one per bank (A0, A1, A2, A3, B0, B1, B2, B3), set on a
+       miscompare in the last BIST run
+
+``CONTROL`` bits act once when written with 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - command
+   * - 0
+     - ``RESTART``, see `Resets`_
+   * - 1
+     - ``BIST_START``
+   * - 2
+     - ``BIST_ABORT``
+   * - 3
+     - ``CLEAR_ERRORS``, clears ``ERRORS``, ``FRAME_ERROR_COUNT`` and
+       ``DROP_COUNT``
+
+``STATUS`` and ``ERRORS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - ``STATUS``
+     - ``ERRORS``
+   * - 0
+     - ``SEQUENCE_ACTIVE``, frames of an accepted sequence are arriving
+     - ``FRAME_ERROR``
+   * - 1
+     - ``PASS_ACTIVE``, a decode pass is running or waiting
+     - ``SEQUENCE_DROPPED``
+   * - 2
+     - ``BIST_RUNNING``
+     - ``STRAY_FRAME``
+   * - 3
+     - ``BIST_DONE``, the last BIST run has ended
+     - ``BIST_REFUSED``
+   * - 4
+     - ``BIST_PASS``, it ended with no miscompare and was not aborted
+     - ``WINDOW_OVERFLOW``
+   * - 5
+     - ``BIST_ABORTED``
+     - ``RING_OVERRUN``
+   * - 6
+     - ``WINDOWS_OWED``, the result port still owes a window
+     - ``PIXEL_OVERFLOW``
+
+Registers that the ring writes live on the ring side and are copied into the
+core through a request and acknowledge handshake, which takes well under 1 us.
+A write that arrives while the one before is still crossing is not done and
+sets ``ERRORS.RING_OVERRUN``. That only happens with ``core_clk`` stopped,
+since frames are at least 32 ring cycles apart. Status, errors and counts are
+copied back to the ring side continuously, at most 1 us old when read.
+
+Memory BIST
+-----------
+
+``BIST_START`` runs a March C- test on all eight banks at once: write 0 in any
+order, then upward read 0 and write 1, upward read 1 and write 0, downward
+read 0 and write 1, downward read 1 and write 0, and a last read 0 in any
+order, with all 64 bits alike. It takes about 5,200 core cycles (45 us) and
+leaves every word 0. It starts only while no sequence is active and no decode
+pass is running or waiting. Otherwise it is refused and sets
+``ERRORS.BIST_REFUSED``. While it runs, pixel input is ignored, sequence
+starts included, and they give no window. ``BIST_ABORT`` or a restart ends it
+early with ``STATUS.BIST_ABORTED``. ``STATUS.BIST_DONE`` and ``BIST_PASS``
+report the outcome, ``BIST_FAIL`` names the banks that miscompared.
+
+Resets
+------
+
+``rst_n`` resets the whole chip. It clears every register asynchronously in all
+three clock domains at once, and each domain leaves reset through its own
+two-stage synchronizer, two edges of its clock after ``rst_n`` rises. The SRAM
+contents are kept. ``rst_n`` must stay low for at least 60 ns, and every clock
+that runs must keep running. After ``rst_n``:
+
+- the pixel port ignores input until the next sequence start;
+- ``res_valid`` is 0 during reset, and the first window comes from the first
+  start seen;
+- ``ring_out`` is 0 during reset and ``ring_in`` is ignored until 32 idle bits
+  have been received after reset, so a frame cut by the reset is neither taken
+  nor sent on whole. A frame that was passing through at the reset reaches the
+  next chip without its stop bit and is rejected there;
+- configuration registers return to their reset values.
+
+A receiver that sees ``rst_n`` in the middle of a window has to be reset as
+well, since the window is not completed.
+
+``CONTROL.RESTART`` clears the pixel path, the sequencer, the accumulation and
+decode lanes and memory BIST, and keeps the configuration, the error flags and
+counters, the result buffer and the result port. It asserts the reset of both
+sides of the pixel FIFO at once, and each side leaves reset through its own
+synchronizer. The pixel port then ignores input until the next sequence start.
+On the result port nothing is lost: pairs already in the result buffer are
+sent, the rest of the current window and every window that is still owed
+(including that of the sequence that was in progress) are sent with source 0.
+So the receiver keeps counting 1,024 pairs per window through a restart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - ``rst_n``
+     - ``RESTART``
+   * - pixel FIFO, both sides
+     - reset
+     - reset
+   * - sequencer, lanes, bank pipelines
+     - reset
+     - reset
+   * - memory BIST
+     - reset
+     - aborted
+   * - result buffer and result port, owed windows
+     - reset
+     - kept, owed windows become source 0
+   * - ring interface and registers
+     - reset
+     - kept
+   * - SRAM contents
+     - kept
+     - kept
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ring write to a parameter during a sequence or pass
+     - takes effect at the next accepted start
+   * - sequence start during a decode pass
+     - see `Sequences and windows`_
+   * - ``BIST_START`` during a sequence or pass
+     - refused, ``ERRORS.BIST_REFUSED``
+   * - ``BIST_START`` while BIST runs
+     - ignored
+   * - sequence start during BIST
+     - ignored, gives no window
+   * - ``RESTART`` during BIST
+     - BIST aborted
+   * - ``RESTART`` during a stalled decode pass
+     - the pass ends, the window is completed with source 0 once the
+       receiver takes pairs again
+   * - ``RESTART`` and a sequence start in the same cycle
+     - the order is free: the start is either seen before the restart, and its
+       window has source 0, or after it, and it is accepted
+   * - ``rst_n`` during a ring frame
+     - the frame is not taken, and what was sent on lacks its stop bit
+   * - ring read of a register while the core updates it
+     - returns the value before or after the update
