@@ -410,6 +410,11 @@ Registers
      - read, write
      - 1020
      - bits 9:0, pixel value that counts as saturated
+   * - 0x05
+     - ``CONFIG``
+     - read
+     - build
+     - bits 3:0 decode lanes, bits 15:4 result buffer entries
    * - 0x08
      - ``STATUS``
      - read
@@ -441,6 +446,18 @@ Registers
      - 0
      - bits 7:0, one per bank (A0, A1, A2, A3, B0, B1, B2, B3), set on a
        miscompare in the last BIST run
+   * - 0x0E
+     - ``PASS_CYCLES``
+     - read
+     - 0
+     - core cycles of the last decode pass, from its first read to its last
+       clear write, both counted
+   * - 0x0F
+     - ``RESULT_PEAK``
+     - read
+     - 0
+     - bits 7:0, the most result pairs held in the result buffer during the
+       last decode pass
 
 ``CONTROL`` bits act once when written with 1:
 
