@@ -1,0 +1,175 @@
+Laager-SLD design review
+========================
+
+Findings against *Laager-SLD implementation plan*, each shown by a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 9 29 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1, result FIFO too small
+     - Two lanes write 1,024 pairs in 8,896 ns while the port drains one per
+       10 ns, so 137 wait at the last write, plus 2 to 3 for the pointer
+       synchronizers. The 128 planned entries stalled the pass about 13
+       cycles (1,037 x 2 = 2,074 against 2,056).
+     - high
+     - At least 144 entries, planned at 160 with Gray pointers of even
+       modulus. Decode reads stop at an almost-full threshold that leaves room
+       for every pair already read, since those words are cleared.
+     - ``+test=sustained``, which prints ``decode_cycles``, ``decode_lanes``
+       and ``result_fifo_peak`` against the goal
+   * - R2, commands and status crossed only at a sequence start
+     - A BIST start written with no sensor traffic never reached ``mbist``, a
+       restart could not end a pass stalled by ``res_ready`` low, and status
+       was read one sequence late.
+     - high
+     - Writes cross at once through a request and acknowledge toggle and
+       commands act at once. Parameters move to the working copy at an
+       accepted start, status crosses back continuously, and BIST starts only
+       when idle.
+     - ``+test=bist``, ``+test=restart``, ``+test=params``
+   * - R3, restart cleared the two sides of a FIFO apart
+     - With 40 pairs queued (write pointer 84, read pointer 44) the write
+       side was cleared two cycles first, a six-bit Gray jump that the read
+       side could catch mixed and answer with stale pairs. A stopped
+       ``pix_clk`` left the pixel side never cleared.
+     - high
+     - Restart asserts both sides of ``pix_rx`` together and asynchronously,
+       each is released through its own synchronizer, and neither takes data
+       until both are out of reset. ``res_fifo`` is no longer reset by
+       restart (R14).
+     - ``+test=reset_crossing``, ``+test=restart``
+   * - R4, result stream lost its window alignment
+     - A restart after 700 of 1,024 pairs, or a start dropped during a pass,
+       left the receiver counting pairs of the next window into the old one
+       from then on.
+     - high
+     - Every start seen gives exactly one 1,024-pair window in order, and a
+       bad or dropped sequence gives a source-0 window without reading the
+       banks. A ``rst_n`` in mid-window needs a receiver reset, as the
+       integration notes say.
+     - the receiver model in every run, chiefly ``+test=restart`` and
+       ``+test=lost_frame``
+   * - R5, die too small for the pad ring
+     - With a 70 um bond pad and a 70 um seal-ring offset outside each 180 um
+       I/O cell, the east edge needed 24 x 80 + 2 x 180 + 2 x 140 = 2,560 um
+       against the planned 2,300 um, and the ring's inner opening (1,610 um)
+       was narrower than the core.
+     - high
+     - Pads rebalanced to 21, 18, 23 and 22 per edge. Each die side is the
+       larger of the pad bound and the core plus 2 x 320 um and the core
+       ring, about 2.5 x 2.7 mm with two lanes.
+     - ``scripts/check_floorplan.py`` and the placed layout
+   * - R6, output load above the pads' max_capacitance
+     - ``sg13g2_IOPadOut30mA`` allows 2.63 pF at the slow corner, and every
+       output drives 5 pF, so the capacitance check fails.
+     - high as raised
+     - Not adopted as proposed (2.6 pF or less), since 5 pF is the real board
+       load and the pads' delay tables reach 30 pF. Each output pad's pad pin
+       is listed under ``[[timing.macro_pin]]`` with that reason.
+     - the sign-off electrical check with those pins listed, and the output
+       budgets at 5 pF
+   * - R7, short or long frames
+     - A bright frame four pairs short after power-up left random words that
+       later frames updated and the pass sent as valid. A lost pair shifted
+       the rest of the frame, and a 2,050-pixel frame wrapped onto pixel 0.
+     - medium
+     - ``frame_seq`` counts exactly 2,048 pixels, discards the excess and
+       marks a miscounted sequence bad. A 4-bit count in the state word masks
+       every pixel that did not see all 15 frames.
+     - ``+test=frames``, ``+test=stale_words``
+   * - R8, one-lane build
+     - In natural order pixels 0 and 1 both need banks that read on even
+       cycles, so four pixels took six cycles (3,072 a pass), and no place
+       held a lane that reads both channels.
+     - medium
+     - Read order 0, 2, 1, 3, 4, 6, 5, 7, the lane in the central band with a
+       registered read path from each channel, and results held until an even
+       and an odd pixel make a pair.
+     - ``+test=sustained`` at the chosen lane count
+   * - R9, ready handshake premise
+     - The plan claimed the round trip through two pads exceeds 10 ns, but
+       the pads give about 4.8 ns. A receiver that needs 5 ns of setup still
+       can't return ready within about 4.5 ns of ``res_clk``.
+     - medium, partly adopted
+     - Premise corrected. ``res_ready`` stays synchronized and the interface
+       states a ready latency of N = 4 pairs.
+     - ``+test=ready_random``
+   * - R10, core too small at 52% utilization
+     - 0.65 mm2 of logic and 0.38 to 0.45 mm2 of two-lane FIFO need about
+       2.0 mm2 of free area beside 1.36 mm2 of SRAMs and halos, so the
+       1.76 x 1.78 mm core was about 0.3 mm2 short.
+     - medium
+     - The core is derived from that area, about 1.78 x 2.0 mm, with 10 um
+       halos, channels of about 300 um and a central band of about 500 um.
+     - ``scripts/check_floorplan.py`` and the placed layout
+   * - R11, SRAM input hold
+     - ``A_DIN`` needs 1.03 to 1.08 ns of hold at slow and ``A_ADDR`` about
+       0.9 ns, against about 0.35 ns from a register at the pins. Slack was
+       about -0.75 ns at slow and -0.30 ns at fast on some 1,100 paths.
+     - medium
+     - ``A_BM`` and ``A_BIST_BM`` tied high, and one or two delay cells on
+       each other input, shared ahead of the fan-out where the value is
+       common, with room beside each macro.
+     - hold at the SRAM pins at both corners in the placed run and in
+       sign-off
+   * - R12, ring frame cut by a reset
+     - A ``rst_n`` while a frame for another chip passes through cuts it
+       short, and the next chip could take it as a write of zero.
+     - low
+     - ``ring_out`` is idle during reset and every frame carries a parity
+       bit, with the stop bit of R15.
+     - ``+test=ring``
+   * - R13, one lost sensor frame
+     - The sensor loses a frame, so 29 frames arrive and then a start. The
+       decoder either waited for a 30th frame that never came or took the
+       next sequence's bright frame as the 30th and sent a wrong window as
+       valid.
+     - high
+     - A start before the 30th frame ends makes the old sequence bad, whose
+       window has source 0, and is accepted. Only starts between the end of
+       frame 30 and the end of the pass are dropped.
+     - ``+test=lost_frame``
+   * - R14, restart emptied the result buffer
+     - A restart at pair 700 of a window cleared ``res_fifo`` with pairs of
+       that window still queued, although the port must complete every
+       window, so the receiver lost its count.
+     - high
+     - ``res_fifo``, ``res_tx`` and the window bookkeeping are outside
+       restart. The rest of the current window and every owed window go out
+       with source 0.
+     - ``+test=restart``
+   * - R15, parity alone passes cut ring frames
+     - A frame cut by a reset continues as idle zeros, and with even parity
+       about half of such frames still check correctly.
+     - medium
+     - Every frame ends with a stop bit of 1, which a cut frame lacks, and
+       ``ring_in`` is ignored until 32 idle bits have arrived after reset.
+     - ``+test=ring``
+   * - R16, parameters changed under the last pixels of a window
+     - A start accepted just after a pass ends loads new parameters while the
+       last pixels of the previous window are still in the 12-stage CORDIC
+       pipeline, so one window is fused with two settings.
+     - medium
+     - The decode lanes keep their own parameter copy, loaded at pass start.
+     - ``+test=params``
+   * - R17, simultaneous switching of the result pads
+     - The 36 result data pads of 30 mA can switch together and return
+       through two IOVSS pads. Taking 1.5 nH for the return path and a 1 ns
+       edge, 36 x 30 mA gives an estimated ground bounce of about 1.6 V.
+     - high
+     - None yet. A simultaneous-switching simulation with bond-wire
+       inductance decides. If the bounce is confirmed, the remedies are weaker
+       output pads where they still meet the 5.0 ns output budget, and outputs
+       switched in staggered groups.
+     - open, since no simulation with bond-wire inductance exists yet
+
+The runs named ``+test=NAME`` belong to the top-level testbench
+(``tb/laager_tb.sv``), which is still being written, so a run named here may
+not exist yet, and the table is the plan of coverage. The README keeps the
+status of each run.

@@ -1,0 +1,591 @@
+Laager-SLD implementation plan
+==============================
+
+Laager-SLD is built as two slices around eight single-port SRAM banks. Slice 0
+takes the even pixels of each pair (``pix_d0``) and owns banks A0, A2, B0 and
+B2, slice 1 takes the odd pixels and owns A1, A3, B1 and B3. Each slice has one
+accumulation lane, which updates a 64-bit state word per pixel and projector as
+the frames pass, and one decode lane, which turns the two words of a pixel into
+a result after the 30th frame. The core clock is 115 MHz (8.695 ns), and the
+chip is IHP SG13G2, one flat level ``laager`` whose top module ``laager_chip``
+holds the pad ring and ``laager_core``. What is seen at the pins and in the
+registers is specified in *Laager-SLD interface*, and this plan does not repeat
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - count
+     - job
+   * - pixel receiver
+     - ``pix_rx``
+     - 1
+     - captures the pixel port, 16-entry asynchronous FIFO into the core
+   * - sequencer
+     - ``frame_seq``
+     - 1
+     - frame and pixel counts, frame type, bank slots, decode pass, errors
+   * - bank port
+     - ``bank_port``
+     - 8
+     - SRAM wrapper, read and write registers, address pipeline, clock gate,
+       BIST pattern and compare
+   * - accumulation lane
+     - ``acc_lane``
+     - 2
+     - bank select and the state update of each frame type
+   * - decode lane
+     - ``dec_lane``
+     - ``DECODE_LANES``, 1 or 2
+     - Gray to binary, two CORDIC pipelines (A and B), period index, fusion
+   * - result buffer
+     - ``res_fifo``
+     - 1
+     - asynchronous FIFO from ``core_clk`` to ``pix_clk``
+   * - result transmitter
+     - ``res_tx``
+     - 1
+     - result port, ready synchronizer, forwarded ``res_clk``
+   * - register ring
+     - ``ring_if``, ``regs``
+     - 1
+     - ring frames, register file, crossings of configuration and status
+   * - memory BIST
+     - ``mbist``
+     - 1
+     - March C- on all eight banks through the macros' BIST ports
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind wrapper modules.
+The SRAM is ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um, with all
+signal pins on Metal2 along one long edge and its supplies on Metal4.
+
+Banks and slots
+---------------
+
+Pixel ``p`` of a projector lives in bank ``p mod 4`` of that projector at
+address ``p div 4``, so each bank holds 512 words. A pair ``(2i, 2i+1)`` goes to
+banks 0 and 1 when ``i`` is even and to banks 2 and 3 when ``i`` is odd.
+
+Every pixel costs its bank one read and one write per frame. Each slice takes
+one pixel per core cycle and spreads its pixels over two banks of the frame's
+projector, so each bank sees one pixel every second cycle and its single port
+is busy in every cycle. The banks therefore alternate read and write slots.
+Banks 0 and 1 read on even cycles and write on odd ones, and banks 2 and 3 do
+the opposite, so a write must land an odd number of cycles after its read.
+
+A distance of one is too short. The SRAM's clock-to-output is 6.4 to 6.6 ns at
+the slow corner, about 6.9 ns with the 5% derate, which leaves about 1.5 ns of
+the cycle and no time for the update. We use the next odd distance, three,
+which gives the state update a whole cycle between two registers at the
+SRAM's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what happens in a bank
+   * - t
+     - SRAM read of address ``a``
+   * - t+1
+     - the read register at the SRAM's pins captures ``A_DOUT``
+   * - t+2
+     - the write register, also at the pins, captures the new word from the
+       lane (zero in the decode pass), and the bank reads ``a+1``
+   * - t+3
+     - SRAM write of address ``a``
+   * - t+4
+     - the bank reads ``a+2``
+
+The path from t+1 to t+2 is the critical state update. It runs from the read
+register over the channel to the lane, through the 4:1 bank select, the 12-bit
+compare and add and the write-data mux, and back over the channel to the write
+register. Each address is touched once per frame, and two frames of one
+projector always have a frame of the other between them, so no read can meet a
+write of the same address and the pipeline needs no bypass.
+
+A pair waits at most one cycle for its slot. The core can take a pair every
+cycle while the sensor delivers 0.87 of a pair per core cycle (8.695 / 10), so
+the 16 entries of ``pix_rx`` stay nearly empty.
+
+State word and decode
+---------------------
+
+The state word and the update of each frame type are given in *Laager-SLD
+interface*, section Pixel state and decode. Its fields use 60 of the 64 bits
+(11 + 11 + 9 + 12 + 12 + 1 + 4), and the widest operation is the 12-bit add of
+a sine or cosine term. The bright frame writes the whole word without using the
+read data, and the decode masks every pixel whose ``count`` is not 15. A word
+that a short frame skipped, random after power-up or left by an aborted
+sequence, therefore never gives a result.
+
+The decode arithmetic, including the bit-exact CORDIC, is given in the same
+section. Each ``dec_lane`` holds two CORDIC pipelines of 12 stages, one for
+each projector, so a stage is one 15-bit add and one 16-bit angle add. Gray to
+binary, the period index selection and fusion each take a stage around them.
+The lanes keep their own copy of ``MIN_MODULATION`` and ``AGREE_TOLERANCE``,
+loaded when a pass starts, so the last pixels of a window still in the CORDIC
+pipeline are not fused with the parameters of the next sequence.
+
+Decode pass and result buffer
+-----------------------------
+
+The decode pass starts after the 30th frame. Each lane reads the A and B words
+of its pixel in the same cycle, so all eight banks read in their read slots and
+write zero in their write slots. A window is read and cleared in 2,048 /
+``DECODE_LANES`` cycles.
+
+The throughput goal holds ``decode_cycles`` x ``decode_lanes`` to at most
+2,056, where ``decode_cycles`` counts the core cycles from the first read of
+the pass to its last clear write, both ends included. With two lanes the pass
+reads for 1,024 cycles and the last clear write comes three cycles after the
+last read, so a pass is 1,027 cycles and the product is 2,054. That leaves one
+cycle of stall in the whole pass. With one lane the pass is 2,048 + 3 = 2,051
+cycles.
+
+With two lanes ``res_fifo`` must absorb the difference between the core's
+rate and the port's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - first to last write, 1,023 core cycles of 8.6957 ns
+     - 8,896 ns
+   * - pairs sent in that time at one per 10 ns, less about 2.6 for the write
+       pointer's synchronizer
+     - about 887
+   * - pairs waiting at the last write, 1,024 - 887
+     - 137
+   * - lag of the read pointer into the core, 2 to 3 cycles
+     - 3
+   * - entries the write side counts as full
+     - about 140
+   * - least depth, rounded up to nine groups of 16
+     - 144
+   * - planned depth
+     - 160
+
+The lanes' pipeline delays the first write and the start of draining alike, so
+it absorbs nothing. It does matter for the almost-full stop. ``frame_seq``
+stops issuing decode reads when the entries in use plus the pairs already read
+and not yet written would exceed the depth, because a word that has been read
+is cleared at t+3 and can't be read again. Each of those pairs must have room
+even if the receiver stops. At the last read, with ``D`` the lane latency in
+core cycles from read to FIFO write, the count is about 140 + 0.87 ``D``. With
+160 entries the pass runs without a stall as long as ``D`` is at most 23
+cycles, and the lane with its 12 CORDIC stages is planned inside that.
+
+Each entry is 36 bits, so the two-lane buffer is 5,760 flip-flops and about
+0.45 mm2 of cells. Both pointers count modulo 320, twice the depth, so that
+full and empty differ, in a cyclic Gray code, which exists for every even
+modulus. IHP flip-flops have no enable, so each entry has its own clock gate. The
+sustained run prints ``result_fifo_peak`` beside ``decode_cycles`` and must
+show that the pass never stalls while ``res_ready`` is high.
+
+With one lane the pass makes a pair every second core cycle (17.4 ns), slower
+than the port drains, and 16 entries are enough. The single ``dec_lane`` then
+sits in the central band with a registered read path from each channel. It
+reads pixels in the order 0, 2, 1, 3, 4, 6, 5, 7 and so on, so that it uses one
+bank pair (A and B of one index) per cycle, each in its read slot. It holds the
+results of pixels 0 and 2 until pixel 1 completes the first pair, and so on,
+because ``res_d0`` and ``res_d1`` carry an even and an odd pixel.
+``DECODE_LANES`` is chosen at first synthesis. Both settings are counted with
+the buffer that each needs, and the one nearer 31,000 cells is taken.
+
+Die and floorplan
+-----------------
+
+The core follows the utilization rule, by which the cells take 52% of the area
+that the SRAMs and their 10 um halos leave free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - figure
+   * - SRAM with halo
+     - 804.48 x 211.34 um
+     - 0.170 mm2
+   * - eight SRAMs with halos
+     - 8 x 0.170
+     - 1.36 mm2
+   * - logic and two-lane ``res_fifo``
+     - 0.65 + 0.45
+     - 1.10 mm2
+   * - free area at 52%
+     - 1.10 / 0.52
+     - 2.12 mm2
+   * - core area
+     - 1.36 + 2.12
+     - 3.48 mm2
+   * - core width
+     - 2 x 804.48 + 100 um spine + edge margins
+     - about 1.78 mm
+   * - core height
+     - 3.48 / 1.78, rounded up
+     - about 2.0 mm
+
+The width is set by two SRAM columns and the spine, so the utilization rule
+moves only the height, in the channels (about 300 um each) and the central band
+(about 500 um). With one lane the logic is about 0.62 mm2, and the core is
+about 1.78 x 1.45 mm.
+
+The I/O cells are 180 um deep, and the platform places a 70 um bond pad and a
+70 um seal-ring offset outside them, so the inner edge of the I/O ring lies
+320 um inside the die edge. Each side of the die is the larger of two bounds.
+The pad bound is the pads on that edge times 80 um, plus two 180 um corners,
+280 um of bond pad and seal-ring offset, and the fillers beside the supply
+pads. We allow about 70 um of fillers on each edge and about 120 um on the
+south edge with its five supply pads. The core bound is the core plus
+2 x 320 um and the core ring, planned at about 30 um a side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pads
+     - pads x 80 um + 640 um
+     - with fillers
+     - core bound
+   * - west
+     - 21
+     - 2,320 um
+     - about 2.39 mm
+     - 2.0 + 0.64 + 0.06 = 2.70 mm
+   * - east
+     - 23
+     - 2,480 um
+     - about 2.55 mm
+     - 2.70 mm
+   * - south
+     - 18
+     - 2,080 um
+     - about 2.2 mm
+     - 1.78 + 0.64 + 0.06 = 2.48 mm
+   * - north
+     - 22
+     - 2,400 um
+     - about 2.47 mm
+     - 2.48 mm
+
+The die is therefore about 2.5 x 2.7 mm (width x height), set by the north pads
+and the core in width and by the core in height. With one lane it is about
+2.5 x 2.55 mm, where the pads set both sides and the core sits inside with a
+gap. The outline is fixed at RTL freeze from the placed cell area. Until then
+every figure in this section is a plan figure.
+
+The SRAMs stay in R0 or MX, because their pins are on Metal2, which runs
+vertically. They form four rows of two, A banks on the west and B banks on the
+east, and each row faces a channel that holds its bank ports and lanes. No
+signal crosses an SRAM, which leaves Metal5 over the SRAMs to the grid.
+
+::
+
+                         north: res_d1[17:0], res_ready
+          +-------------------------------------------------------------+
+          | [ A1      pins down    ]  spine  [ B1      pins down    ]   |  211 um
+          |  channel 1: bank ports A1 A3 B1 B3, acc_lane 1, dec_lane 1  |  300 um
+          | [ A3      pins up      ]  spine  [ B3      pins up      ]   |  211 um
+    west  |  central band                                               |          east
+    pixel |  pix_rx  frame_seq  ring_if  regs  mbist  res_fifo  res_tx  |  500 um  results
+          |                             *                               |
+          | [ A2      pins down    ]  spine  [ B2      pins down    ]   |  211 um
+          |  channel 0: bank ports A0 A2 B0 B2, acc_lane 0, dec_lane 0  |  300 um
+          | [ A0      pins up      ]  spine  [ B0      pins up      ]   |  211 um
+          +-------------------------------------------------------------+
+            core_clk   south: pixel (6), ring, rst_n, test_mode, scan_en
+
+            <------- 804 um -------> 100 um  <------- 804 um ------->
+
+Each SRAM box includes its 10 um halo. ``pix_rx`` sits at the west end of the
+central band next to the pixel pads, and ``res_fifo`` and ``res_tx`` at the east
+end next to the result pads. The spine, about 100 um wide between the two
+SRAMs of each row, carries the clock trunk and the few buses between the band
+and the channels (pixel pairs, results, addresses and BIST control). The
+asterisk marks the spine's centre, where the core clock trunk ends. In each
+channel the bank ports sit along the SRAM pins and the lanes near the spine,
+so a channel wire from a bank port to its lane is at most about 0.9 mm.
+
+Every signal port has its own pad. Inputs use ``sg13g2_IOPadIn``, outputs
+``sg13g2_IOPadOut30mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pads
+     - signal ports
+     - supply pads
+   * - west
+     - 21
+     - pixel port, 18 of its 24 pads
+     - VDD, VSS, IOVDD
+   * - south
+     - 18
+     - ``core_clk`` as the first pad at the south-west corner, the other 6
+       pixel pads next to it, ``ring_clk``, ``ring_in``, ``ring_out``,
+       ``rst_n``, ``test_mode``, ``scan_en``
+     - VDD x2, VSS x2, IOVSS
+   * - east
+     - 23
+     - ``res_clk``, ``res_d0[17:0]``, ``res_valid``
+     - VDD, VSS, IOVDD
+   * - north
+     - 22
+     - ``res_d1[17:0]``, ``res_ready``
+     - VDD, VSS, IOVSS
+
+That is 84 pads, 70 for signals, ten for the core supply and four for the pad
+ring. The order along each edge is set by the floorplan script in ``flow/``.
+The 36 result data pads can switch together while the pad ring has only two
+IOVSS pads, and the ground bounce that this gives has not been simulated yet
+(*Laager-SLD design review*, R17).
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty
+     - registers
+   * - ``core_clk``
+     - pad at the south-west corner
+     - 8.695 ns (``func``), 40 ns (``shift``)
+     - 0.261 ns, 1.2 ns
+     - SRAMs, lanes, sequencer, core sides of both FIFOs
+   * - ``pix_clk``
+     - pixel port pad, from the sensor
+     - 10 ns
+     - 0.30 ns
+     - pixel capture, result side of ``res_fifo``, ``res_tx``
+   * - ``res_clk``
+     - output port, ``pix_clk`` forwarded
+     - 10 ns
+     - 0.30 ns
+     - none (it times the result outputs)
+   * - ``ring_clk``
+     - pad on the south edge
+     - 50 ns
+     - 1.5 ns
+     - ``ring_if`` and the ring side of ``regs``
+
+Setup uncertainty is 3% of each period and hold uncertainty 0.05 ns. The three
+input clocks are asynchronous to each other. Every crossing goes through a
+synchronizer, a Gray pointer or a request and acknowledge toggle whose data
+stays still while it crosses, and each crossing path is held to a maximum
+delay of one core period (8.695 ns). The plan has no multicycle path.
+
+There are two modes. In ``func`` ``test_mode`` is 0. In ``shift`` ``test_mode``
+is 1 and ``core_clk`` runs at 25 MHz. Test clock muxes at the roots of the
+``pix_clk`` and ``ring_clk`` trees then put every register on ``core_clk``, the
+clock gates are held open and the reset synchronizers are bypassed. ``scan_en``
+is left free in the constraints, so both shift and capture paths are timed.
+
+``res_clk`` is ``pix_clk`` forwarded through the same kind of 30 mA pad as the
+results and from the same branch of the ``pix_clk`` tree as the ``res_tx``
+output registers, so the pad delays cancel in the output budget. The
+``pix_clk`` tree has a short branch at the west edge for the capture registers
+of ``pix_rx``, whose hold against the 0 ns early bound of the pixel inputs
+depends on a small tree latency, and a long branch across the central band to
+``res_fifo`` and ``res_tx``.
+
+Clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en`` or
+``test_mode``) sit on every bank, every lane and every ``res_fifo`` entry. A
+bank's gate clocks its SRAM and its registers, and the SRAM's clock pin must
+not be later than its read register's.
+
+The core clock trunk runs from the corner pad to the centre of the spine on a
+wide non-default rule. It rises vertically on TopMetal1 near the west side of
+the core and turns east on Metal5 in the central band, where no SRAM lies
+below, so Metal5 over the SRAMs stays with the grid. At the spine centre it
+branches to the two channels and the central band. The Liberty fanout limit of
+8 binds the tree too, and five levels of at most 8 reach 32,768 sinks, more
+than the registers and gates of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the core clock path
+     - plan at slow
+   * - input pad
+     - 0.3 ns
+   * - trunk, about 2 mm on the wide rule
+     - 0.9 ns
+   * - branch from the spine centre to a channel or the band
+     - 0.4 ns
+   * - clock gate
+     - 0.25 ns
+   * - five tree levels
+     - 1.2 ns
+   * - insertion delay from the pad
+     - about 3.1 ns, limit 3.5 ns
+   * - skew
+     - limit 0.6 ns
+
+The 0.4 ns of margin is small, so the trunk is built first and the tree is
+measured from the pad after every clock-tree run.
+
+Resets
+------
+
+What ``rst_n`` and ``CONTROL.RESTART`` each clear, and the minimum reset
+length, are given in *Laager-SLD interface*, section Resets. ``rst_n`` asserts
+asynchronously in the core, pixel and ring domains at once and is released by
+a two-stage synchronizer in each. A restart is a registered pulse from
+``regs`` in the core domain. It asserts the reset of both sides of ``pix_rx``
+together and asynchronously, each side is released through its own
+synchronizer, and neither side takes data until both are out of reset. It
+also clears ``frame_seq``, the lanes and the bank pipelines and aborts
+``mbist``. It never reaches ``res_fifo``, ``res_tx`` or the window count, so the
+port completes the current window and every owed window with source 0.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - figure to watch
+   * - SRAM read, t to t+1
+     - 8.695 - 0.261 = 8.434 ns, about 6.9 ns of it in the macro with derate
+     - read register within about 100 um of its pin, SRAM clock no later than
+       the read register's
+   * - SRAM input hold
+     - ``A_DIN`` needs 1.03 to 1.08 ns at slow, ``A_ADDR`` about 0.9 ns,
+       against about 0.35 ns from a register at the pins, so about -0.75 ns
+       of slack at slow and -0.30 ns at fast
+     - ``A_BM`` and ``A_BIST_BM`` tied high, one or two delay cells on each
+       other input (about 0.03 mm2), shared ahead of the fan-out where the
+       value is common
+   * - state update, t+1 to t+2
+     - about 7.8 ns for two channel wires of up to 0.9 mm and the lane logic
+     - bank select with the 12-bit compare and add under 3.5 ns at slow
+   * - pixel input
+     - 10 - 4.5 - 0.3 = 5.2 ns for pad and wire
+     - input pad fall delay 0.7 to 1.3 ns at slow
+   * - result output
+     - 5.0 ns before the next ``res_clk`` edge, so 10 - 5.0 - 0.3 = 4.7 ns for
+       clock-to-output and the wire difference
+     - data and ``res_clk`` through matched pads, hold at the pins at fast
+   * - ``res_ready``
+     - asynchronous, two-stage synchronizer on ``pix_clk``, ready latency
+       N = 4
+     - round trip through the pads about 4.8 ns at slow
+   * - ring input and output
+     - 22 ns against ``ring_clk``, 50 - 22 - 1.5 = 26.5 ns left each way
+     - none
+   * - ``rst_n``
+     - 3.5 ns against ``core_clk``, 8.695 - 3.5 - 0.261 = 4.93 ns to the
+       core reset synchronizer
+     - release in the pixel and ring domains through their own
+       synchronizers
+
+We don't time ``res_ready`` as a synchronous input. At the slow corner the
+forwarded clock leaves through a 3.5 ns output pad and ``res_ready`` returns
+through an input pad of up to 1.3 ns, so the pads alone take about 4.8 ns, and
+a receiver that needs 5 ns of setup on the results has less than about 4.5 ns
+to turn ready around. The synchronizer gives the latency instead. When
+``res_ready`` is low at ``res_clk`` edge ``e``, it reaches the first stage
+about 4.8 ns after ``pix_clk`` edge ``e`` plus the board delay, and is caught
+at edge ``e+1``, or at ``e+2`` when the first stage resolves late. In that late
+case the second stage has it at ``e+3``, ``res_tx`` launches its first pair
+without ``res_valid`` at ``e+4``, and the receiver captures that pair at
+``res_clk`` edge ``e+5``. The pairs captured at edges ``e+1`` to ``e+4`` can
+therefore still be valid, so N = 4.
+
+Power grid
+----------
+
+The grid is a TopMetal1 and TopMetal2 ring and mesh fed from the ten core
+supply pads, five VDD and five VSS, spread over all four edges. TopMetal1 runs
+vertically and TopMetal2 horizontally. Via stacks take the mesh down to the
+Metal1 rails of the standard-cell rows in the channels and the central band.
+Over each SRAM, Metal5 straps cross the macro's Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) and connect up to TopMetal1. TopMetal2 lines wider
+than 5 um keep 5 um apart where they run side by side for over 50 um (the
+kit's rule TM2.bR), in the ring and the straps too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - static IR drop, each rail
+     - 2% at 1.25 times the decode-pass power, so 1.6% at 1.0 times
+   * - supply current density, every segment and via from pad to cell rail
+       and SRAM pin
+     - 60% of the technology LEF's DC limit, for example 0.6 mA per um of
+       width on Metal1 and 9 mA per um on TopMetal1
+
+The design is one flat level, so the whole IR drop budget belongs to it. The
+workload is the testbench's sustained run over its decode pass, with every bank
+read and cleared, both decode lanes active and the result bus toggling. Its
+activity gives the power for both reports, and the reports name the workload
+and the ten supply pads.
+
+Test
+----
+
+Full scan has 16 chains. The scan inputs share the ``pix_d0`` and ``pix_d1``
+pads and the scan outputs share the ``res_d0`` pads (*Laager-SLD interface*,
+section Ports), so scan adds no pads. No chain ends on the first stage of
+a synchronizer.
+
+Memory BIST runs March C- on all eight banks at once through each macro's
+``A_BIST_*`` port. Each bank port makes its own data pattern and compares its
+own read data, so only a few control wires run from ``mbist`` to the banks.
+``A_BIST_EN`` changes only with every bank's enables low for a cycle on each
+side, as the macro's datasheet requires (section Operation Tables). A scan
+flush through every chain and a BIST run are both simulated on the final
+netlist.
+
+Sign-off set-up
+---------------
+
+The sign-off is the ``signoff`` command on ``signoff/laager.toml``, which
+includes the locked limits in ``signoff/laager.limits.toml`` and adds the
+modes ``func`` and ``shift``, the pad libraries per corner, the SRAM macro, the
+output pads' pad pins under ``[[timing.macro_pin]]`` (the 5 pF board load is
+above their Liberty max_capacitance but inside their delay tables) and the
+power workload. The sustained run prints ``FIGURE decode_cycles``, ``FIGURE
+decode_lanes`` and ``FIGURE result_fifo_peak``, and the goal holds the product
+of the first two to 2,056. CI runs the command with ``--only
+lock,design,bench`` and with ``--early`` on the placed design, and ``make
+signoff`` runs all of it, with the scripts below, from a clean checkout.
+
+The project's own scripts cover what the command doesn't measure. Until a
+script passes, its key stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - measures
+   * - ``clock_insertion``
+     - core clock insertion delay from the pad, at most 3.5 ns
+   * - ``clock_skew``
+     - core clock skew, at most 0.6 ns
+   * - ``ir_drop_125``
+     - static IR drop of each rail at 1.25 times the decode-pass power
+   * - ``supply_em``
+     - worst supply current density against 60% of the LEF limit
+   * - ``utilization``
+     - cell area against 52% of the free core area
+   * - ``tm2_spacing``
+     - rule TM2.bR on TopMetal2, straps and ring included
+   * - ``scan_flush``
+     - a flush through every chain on the final netlist
+   * - ``reset_x``
+     - no control output unknown after reset, four-state simulation
+   * - ``floorplan_rules``
+     - pad sides and counts, macro orientation, halos and routing layers
