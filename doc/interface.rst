@@ -5,7 +5,7 @@ Laager-SLD takes structured-light frames from an image sensor, keeps a 64-bit
 state word for every pixel and projector in SRAM, and after the last frame of a
 sequence sends one unwrapped phase per pixel with the projector that it came
 from. This document gives everything that can be seen at the pins and in the
-registers. The implementation plan is in ``plan.rst``.
+registers. How it is built is in the Laager-SLD implementation plan.
 
 Ports
 -----
@@ -94,8 +94,8 @@ pads, every input is a plain input pad.
      - scan shift enable, read only while ``test_mode`` is 1
 
 The supply pads are five VDD and five VSS pads for the core and two IOVDD and
-two IOVSS pads for the pad ring. Their places are in the pad map of
-``plan.rst``.
+two IOVSS pads for the pad ring. Their places are in the pad map of the
+implementation plan (Floorplan and pads).
 
 In scan test (``test_mode`` = 1) every register runs on ``core_clk``. The
 sixteen scan inputs are ``pix_d0[7:0]`` (chains 0 to 7) and ``pix_d1[7:0]``
@@ -154,6 +154,7 @@ The sensor must keep these gaps:
      - 2 cycles
    * - first frame after the last frame of a sequence that was accepted
      - the decode pass, 1,100 ``pix_clk`` cycles after the fall of ``pix_fval``
+       with two decode lanes and 2,000 with one
 
 A frame that holds more than 2,048 pixels keeps the first 2,048, and the rest
 are discarded. A frame with any other count than 2,048 is a frame error: its
@@ -451,7 +452,7 @@ Registers
      - read
      - 0
      - core cycles of the last decode pass, from its first read to its last
-       clear write, both counted
+       clear write, both counted, saturating at 65,535
    * - 0x0F
      - ``RESULT_PEAK``
      - read
@@ -539,10 +540,12 @@ that runs must keep running. After ``rst_n``:
 - the pixel port ignores input until the next sequence start;
 - ``res_valid`` is 0 during reset, and the first window comes from the first
   start seen;
-- ``ring_out`` is 0 during reset and ``ring_in`` is ignored until 32 idle bits
-  have been received after reset, so a frame cut by the reset is neither taken
-  nor sent on whole. A frame that was passing through at the reset reaches the
-  next chip without its stop bit and is rejected there;
+- ``ring_out`` is 0 during reset and ``ring_in`` is ignored until 32
+  consecutive idle bits have been received after reset. Until then nothing is
+  taken or sent on. A frame cut by the reset is therefore neither taken nor
+  sent on whole, and a frame that was passing through at the reset reaches the
+  next chip without its stop bit and is rejected there. The ring master must
+  leave at least 32 idle bits on the ring after it resets a chip;
 - configuration registers return to their reset values.
 
 A receiver that sees ``rst_n`` in the middle of a window has to be reset as
