@@ -1,0 +1,326 @@
+"""Tests of the Laager-SLD reference model, the scene generator and the stored vectors."""
+
+import math
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import make_cases
+from laager_model import (
+    ARCTAN_TABLE,
+    BRIGHT,
+    DARK,
+    PHASE_I0,
+    PHASE_I2,
+    Decode,
+    binary_to_gray,
+    cordic_trace,
+    decode_word,
+    fuse,
+    gray_to_binary,
+    pack_word,
+    pair_word,
+    period_index,
+    result_word,
+    run_sequence,
+    unpack_word,
+    update_word,
+    wrapped_phase,
+)
+from laager_scene import PERIODS, is_clean, projector_decodes
+
+CASES = ROOT / "tests" / "cases"
+
+
+@pytest.fixture(scope="module")
+def scenes():
+    return {name: make_cases.build_scene(name) for name in make_cases.SCENES}
+
+
+def step_error(w, exact):
+    return abs((w - exact + 128) % 256 - 128)
+
+
+# Arctangent
+
+def test_cordic_against_atan2():
+    # Within one step of the rounded angle once the vector is at least 115 long.
+    # Shorter vectors lose their low bits in the shifts and come out up to 5
+    # steps off at 16, the default MIN_MODULATION.
+    for radius in (115, 128, 200, 300, 512, 800, 1023, 1447):
+        for i in range(720):
+            angle = 2 * math.pi * (i + 0.25) / 720
+            x = round(radius * math.cos(angle))
+            y = round(radius * math.sin(angle))
+            exact = round(math.atan2(y, x) / (2 * math.pi) * 256) % 256
+            assert step_error(wrapped_phase(x, y), exact) <= 1, (x, y)
+
+
+def test_cordic_error_of_short_vectors():
+    worst = {}
+    for radius in (16, 32, 64):
+        worst[radius] = 0
+        for i in range(1440):
+            angle = 2 * math.pi * (i + 0.25) / 1440
+            x = round(radius * math.cos(angle))
+            y = round(radius * math.sin(angle))
+            exact = math.atan2(y, x) / (2 * math.pi) * 256
+            worst[radius] = max(worst[radius], step_error(wrapped_phase(x, y), exact))
+    assert worst[16] < 5
+    assert worst[32] < 3
+    assert worst[64] < 2
+
+
+def test_cordic_hand_cases():
+    # (1, 1): z = 8192 + 4836 - 2555 - 1297 - ... - 5 = 7879
+    assert cordic_trace(1, 1)[-1][2] == 7879
+    assert wrapped_phase(1, 1) == 31
+
+    # (16, 0): y reaches 0 at i = 4 and stays there, so every later angle is added
+    assert [step[1] for step in cordic_trace(16, 0)] == [0, -16, -8, -2, 1, 0, 0, 0, 0, 0, 0, 0, 0]
+    assert cordic_trace(16, 0)[-1][2] == 801
+    assert wrapped_phase(16, 0) == 3
+
+    # Pre-rotation adds half a turn
+    assert wrapped_phase(-16, 0) == 131
+
+    # No signal at all: every angle is added
+    assert cordic_trace(0, 0)[-1][2] == sum(ARCTAN_TABLE)
+    assert wrapped_phase(0, 0) == 71
+
+    assert wrapped_phase(1023, 0) == 0
+    assert wrapped_phase(-1023, 0) == 128
+
+
+def test_cordic_never_overflows_15_bits():
+    # Each iteration grows a component by at most its share of the other, plus one
+    bound = 2048
+    for i in range(len(ARCTAN_TABLE)):
+        bound = bound + (bound >> i) + 1
+    assert bound < 1 << 14
+
+    largest = 0
+    inputs = list(range(-2048, 2048, 32)) + [-2047, 2047]
+    for x in inputs:
+        for y in inputs:
+            for step_x, step_y, _ in cordic_trace(x, y):
+                largest = max(largest, abs(step_x), abs(step_y))
+    assert largest < 4800
+
+
+# Gray code and period index
+
+def test_gray_conversions():
+    assert [binary_to_gray(v) for v in range(8)] == [0, 1, 3, 2, 6, 7, 5, 4]
+    assert gray_to_binary(0b110) == 4
+    assert gray_to_binary(0b100000000) == 511
+    for value in range(512):
+        assert gray_to_binary(binary_to_gray(value)) == value
+        assert binary_to_gray(value) >> 1 == binary_to_gray(value >> 1)
+
+
+def test_period_index_over_every_period():
+    for period in range(256):
+        for fraction in (0.05, 0.2, 0.3, 0.5, 0.7, 0.8, 0.95):
+            position = period + fraction
+            code = binary_to_gray(math.floor(2 * position))
+            w = math.floor(256 * fraction)
+            assert period_index(code, w) == period, (period, fraction)
+
+
+def test_period_index_at_the_pattern_ends():
+    # Gray code held at its first value, phase just below the start
+    assert period_index(0, 240) == -1
+    assert period_index(0, 10) == 0
+    # Held at its last value, phase just past the end
+    assert period_index(binary_to_gray(511), 10) == 256
+    assert period_index(binary_to_gray(511), 240) == 255
+
+
+# State word updates
+
+def test_bright_writes_whole_word():
+    word = update_word(0xFFFF_FFFF_FFFF_FFFF, BRIGHT, 600, 1020)
+    assert word == 0x0100_0000_0000_0258
+    assert update_word(0, BRIGHT, 1020, 1020) == 0x0180_0000_0000_03FC
+
+
+def test_update_sequence_by_hand():
+    word = 0x0100_0000_0000_0258
+
+    # Dark 200: level 800, modulation 400
+    word = update_word(word, DARK, 200, 1020)
+    assert word == 0x0200_0000_000C_8320
+
+    # G7 at 500: 1000 > 800 sets code bit 8
+    word = update_word(word, 2, 500, 1020)
+    assert word == 0x0300_0000_400C_8320
+
+    # G6 at 400: 800 is not above 800
+    word = update_word(word, 3, 400, 1020)
+    assert word == 0x0400_0000_400C_8320
+
+    # I0 700, then I2 900 leaves cosine at -200
+    word = update_word(word, PHASE_I0, 700, 1020)
+    assert word == 0x0515_E000_400C_8320
+    word = update_word(word, PHASE_I2, 900, 1020)
+    assert word == 0x0679_C000_400C_8320
+    assert unpack_word(word)["cosine"] == -200
+
+
+def test_negative_modulation_and_saturation():
+    word = update_word(update_word(0, BRIGHT, 100, 1020), DARK, 400, 1020)
+    assert word == 0x0200_0000_0036_A1F4
+    assert unpack_word(word)["modulation"] == -300
+
+    # Saturation at the level itself, and kept by later frames
+    word = update_word(update_word(0, BRIGHT, 1019, 1020), DARK, 1020, 1020)
+    assert unpack_word(word)["saturated"] == 1
+    word = update_word(word, 2, 0, 1020)
+    assert unpack_word(word)["saturated"] == 1
+    assert unpack_word(update_word(0, BRIGHT, 1019, 1020))["saturated"] == 0
+
+
+def test_code_bit_is_written_both_ways():
+    word = pack_word({"level": 800, "modulation": 0, "code": 0x1FF, "sine": 0,
+                      "cosine": 0, "saturated": 0, "count": 5})
+    assert unpack_word(update_word(word, 10, 100, 1020))["code"] == 0x1FE
+    assert unpack_word(update_word(word, 2, 100, 1020))["code"] == 0x0FF
+
+
+def test_fields_wrap_to_their_width():
+    word = pack_word({"level": 0, "modulation": 0, "code": 0, "sine": 2047,
+                      "cosine": 0, "saturated": 0, "count": 15})
+    word = update_word(word, 12, 1, 1020)
+    assert unpack_word(word)["sine"] == -2048
+    assert unpack_word(word)["count"] == 0
+
+
+# Decode and fusion
+
+def decodable_word(**changes):
+    fields = {"level": 900, "modulation": 400, "code": binary_to_gray(74), "sine": 0,
+              "cosine": 400, "saturated": 0, "count": 15}
+    fields.update(changes)
+    return pack_word(fields)
+
+
+def test_decode_conditions():
+    assert decode_word(decodable_word(), 16).valid
+    assert decode_word(decodable_word(), 16).phase == 37 * 256
+    assert decode_word(decodable_word(modulation=16), 16).valid
+    assert decode_word(decodable_word(modulation=15), 16).reason == "modulation"
+    assert decode_word(decodable_word(modulation=-300), 16).reason == "modulation"
+    assert decode_word(decodable_word(saturated=1), 16).reason == "saturated"
+    assert decode_word(decodable_word(count=14), 16).reason == "count"
+    assert decode_word(decodable_word(code=0, cosine=400, sine=-40), 16).reason == "range"
+    assert decode_word(decodable_word(code=binary_to_gray(511), sine=40), 16).reason == "range"
+
+
+def projector(phase, modulation=300, valid=True):
+    return Decode(valid=valid, phase=phase, modulation=modulation, period=phase >> 8,
+                  wrapped=phase & 255, reason="" if valid else "modulation")
+
+
+def test_fusion_rules():
+    assert fuse(projector(1000), projector(1064), 64) == (3, 1032)
+    assert fuse(projector(1064), projector(1000), 64) == (3, 1032)
+    assert fuse(projector(1000), projector(1001), 64) == (3, 1000)
+    assert fuse(projector(1000, 300), projector(1065, 200), 64) == (1, 1000)
+    assert fuse(projector(1000, 200), projector(1065, 300), 64) == (2, 1065)
+    assert fuse(projector(1000, 300), projector(1065, 300), 64) == (1, 1000)
+    assert fuse(projector(1000), projector(1065, valid=False), 64) == (1, 1000)
+    assert fuse(projector(1000, valid=False), projector(1065), 64) == (2, 1065)
+    assert fuse(projector(1000, valid=False), projector(1065, valid=False), 64) == (0, 0)
+    assert fuse(projector(65535), projector(0), 65535) == (3, 32767)
+
+
+def test_result_packing():
+    assert result_word(3, 0x1234) == 0x31234
+    assert pair_word(result_word(3, 0x1234), result_word(2, 0xABCD)) == 0xA_AF37_1234
+
+
+# Scenes
+
+def test_clean_pixels_decode_true_phase(scenes):
+    for name, scene in scenes.items():
+        decodes_a, decodes_b = projector_decodes(scene.frames, 16, 1020)
+        checked = 0
+        for lights, decodes in ((scene.lights_a, decodes_a), (scene.lights_b, decodes_b)):
+            for light, decode in zip(lights, decodes):
+                if not is_clean(light):
+                    continue
+                checked += 1
+                assert decode.valid, (name, light)
+                assert abs(decode.phase - 256 * light.position) <= 1, (name, light, decode)
+                fraction = light.position - math.floor(light.position)
+                if 2 / 256 <= fraction <= 254 / 256:
+                    assert decode.period == math.floor(light.position), (name, light, decode)
+        assert checked >= 300, name
+
+
+def test_boundary_pixels_land_on_thresholds(scenes):
+    for name, scene in scenes.items():
+        decodes_a, decodes_b = projector_decodes(scene.frames, 0, 1024)
+        modulations = {d.modulation for d in decodes_a} & {d.modulation for d in decodes_b}
+        assert {15, 16, 39, 40, -300} <= modulations, name
+        brights = set(scene.frames[0]) & set(scene.frames[1])
+        assert {999, 1000, 1019, 1020} <= brights, name
+        differences = {abs(a.phase - b.phase) for a, b in zip(decodes_a, decodes_b) if a.valid and b.valid}
+        assert {16, 17, 64, 65} <= differences, name
+        ties = [a for a, b in zip(decodes_a, decodes_b) if a.modulation == b.modulation and abs(a.phase - b.phase) > 64]
+        assert ties, name
+
+
+def test_every_decode_path_in_every_case(scenes):
+    for case, scene, parameters in make_cases.CASES:
+        sources, reasons, fusion, periods = make_cases.path_counts(scenes[scene].frames, parameters)
+        for source in range(4):
+            assert sources[source] >= 200, (case, sources)
+        for reason in ("saturated", "modulation", "k=-1", "k=256"):
+            assert reasons[reason] >= 200, (case, reasons)
+        assert fusion["apart, A stronger"] and fusion["apart, B stronger"], (case, fusion)
+        assert fusion["apart, tie, A kept"], (case, fusion)
+        assert periods == PERIODS, case
+
+        # A whole sequence leaves every count at 15
+        assert reasons["count"] == 0
+
+
+def test_changed_parameters_change_the_window(scenes):
+    frames = scenes["scene0"].frames
+    default = run_sequence(frames, *make_cases.DEFAULT_PARAMETERS)
+    strict = run_sequence(frames, *make_cases.STRICT_PARAMETERS)
+    assert len(make_cases.mismatches(default, strict)) >= 100
+
+
+# Stored vectors
+
+def test_case_files_match_model():
+    assert make_cases.check_cases(CASES) == 0
+
+
+def test_generator_is_deterministic(tmp_path):
+    make_cases.write_cases(tmp_path)
+    written = sorted(path.name for path in tmp_path.iterdir())
+    stored = sorted(path.name for path in CASES.iterdir())
+    assert written == stored
+    for name in written:
+        assert (tmp_path / name).read_bytes() == (CASES / name).read_bytes(), name
+
+
+def test_comparison_catches_a_corrupted_word():
+    expected = make_cases.read_hex(CASES / "scene0.res.hex")
+    actual = list(expected)
+    assert make_cases.mismatches(expected, actual) == []
+
+    actual[517] ^= 1 << 17
+    found = make_cases.mismatches(expected, actual)
+    assert len(found) == 1
+    assert found[0].startswith("pair 517:")
+
+    assert make_cases.mismatches(expected, actual[:-1])[0] == "1023 result pairs, expected 1024"
