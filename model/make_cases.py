@@ -5,13 +5,21 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from laager_model import FRAMES, PAIRS, run_sequence, fuse
+from laager_model import (
+    DEFAULT_AGREE_TOLERANCE,
+    DEFAULT_MIN_MODULATION,
+    DEFAULT_SAT_LEVEL,
+    FRAMES,
+    PAIRS,
+    fuse,
+    run_sequence,
+)
 from laager_scene import make_scene, projector_decodes
 
 COMMAND = "python3 model/make_cases.py tests/cases"
 
 # MIN_MODULATION, AGREE_TOLERANCE, SAT_LEVEL
-DEFAULT_PARAMETERS = (16, 64, 1020)
+DEFAULT_PARAMETERS = (DEFAULT_MIN_MODULATION, DEFAULT_AGREE_TOLERANCE, DEFAULT_SAT_LEVEL)
 STRICT_PARAMETERS = (40, 16, 1000)
 
 # Every scene carries boundary pixels for both parameter sets
