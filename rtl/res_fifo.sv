@@ -1,0 +1,148 @@
+// Result buffer: an asynchronous FIFO of result pairs from the core clock to
+// the pixel clock, with Gray pointers of even modulus so that any even DEPTH
+// works. Each entry has its own clock gate, opened by its write enable.
+// free_entries is registered and counted against the synchronized read
+// pointer, so it may under-report for a few cycles but never over-reports.
+module res_fifo #(
+    parameter int DEPTH = 160
+) (
+    input  logic        core_clock,
+    input  logic        core_rst_n,
+    input  logic        write_valid,
+    input  logic [35:0] write_data,
+    output logic [7:0]  free_entries,
+    input  logic        pix_clock,
+    input  logic        pix_rst_n,
+    input  logic        read_ready,
+    output logic        read_valid,
+    output logic [35:0] read_data
+);
+
+    localparam int WIDTH = $clog2(2 * DEPTH);
+    localparam int INDEX_WIDTH = $clog2(DEPTH);
+    localparam int OCCUPANCY_WIDTH = $clog2(DEPTH + 1);
+    localparam logic [7:0] ALL_FREE = 8'(DEPTH);
+
+    // Write side
+    logic                       write_enable;
+    logic [INDEX_WIDTH-1:0]     write_index;
+    logic [WIDTH-1:0]           write_count;
+    logic [WIDTH-1:0]           write_gray;
+    logic [WIDTH-1:0]           read_count_seen;
+    logic [WIDTH-1:0]           read_gray;
+    logic [OCCUPANCY_WIDTH-1:0] write_occupancy;
+
+    assign write_enable = write_valid & (free_entries != '0);
+
+    fifo_pointer #(
+        .DEPTH (DEPTH)
+    ) u_write_pointer (
+        .clock   (core_clock),
+        .reset_n (core_rst_n),
+        .advance (write_enable),
+        .index   (write_index),
+        .count   (write_count),
+        .gray    (write_gray)
+    );
+
+    pointer_synchronizer #(
+        .DEPTH (DEPTH)
+    ) u_read_pointer_sync (
+        .clock   (core_clock),
+        .reset_n (core_rst_n),
+        .gray_in (read_gray),
+        .count   (read_count_seen)
+    );
+
+    fifo_occupancy #(
+        .DEPTH (DEPTH)
+    ) u_write_occupancy (
+        .write_count (write_count),
+        .read_count  (read_count_seen),
+        .occupancy   (write_occupancy)
+    );
+
+    always_ff @(posedge core_clock or negedge core_rst_n) begin
+        if (!core_rst_n)
+            free_entries <= ALL_FREE;
+        else
+            free_entries <= ALL_FREE - 8'(write_occupancy) - 8'(write_enable);
+    end
+
+    // Entries, each on its own gated clock
+    logic [35:0] entry_words [DEPTH];
+
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : entry_store
+        logic        entry_clock;
+        logic [35:0] word;
+
+        // The interface of this block has no test enable, so the gates are
+        // opened only by writes.
+        clock_gate u_clock_gate (
+            .clock       (core_clock),
+            .enable      (write_enable & (write_index == INDEX_WIDTH'(entry))),
+            .test_enable (1'b0),
+            .gated_clock (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            word <= write_data;
+        end
+
+        assign entry_words[entry] = word;
+    end
+
+    // Read side
+    logic [INDEX_WIDTH-1:0]     read_index;
+    logic [WIDTH-1:0]           read_count;
+    logic [WIDTH-1:0]           write_count_seen;
+    logic [OCCUPANCY_WIDTH-1:0] read_occupancy;
+    logic                       read_load;
+
+    pointer_synchronizer #(
+        .DEPTH (DEPTH)
+    ) u_write_pointer_sync (
+        .clock   (pix_clock),
+        .reset_n (pix_rst_n),
+        .gray_in (write_gray),
+        .count   (write_count_seen)
+    );
+
+    fifo_occupancy #(
+        .DEPTH (DEPTH)
+    ) u_read_occupancy (
+        .write_count (write_count_seen),
+        .read_count  (read_count),
+        .occupancy   (read_occupancy)
+    );
+
+    assign read_load = (read_occupancy != '0) & (!read_valid | read_ready);
+
+    fifo_pointer #(
+        .DEPTH (DEPTH)
+    ) u_read_pointer (
+        .clock   (pix_clock),
+        .reset_n (pix_rst_n),
+        .advance (read_load),
+        .index   (read_index),
+        .count   (read_count),
+        .gray    (read_gray)
+    );
+
+    // Head pair
+    always_ff @(posedge pix_clock or negedge pix_rst_n) begin
+        if (!pix_rst_n) begin
+            read_valid <= 1'b0;
+            read_data <= '0;
+        end else begin
+            if (read_load)
+                read_valid <= 1'b1;
+            else if (read_ready)
+                read_valid <= 1'b0;
+
+            if (read_load)
+                read_data <= entry_words[read_index];
+        end
+    end
+
+endmodule
