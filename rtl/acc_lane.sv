@@ -19,10 +19,10 @@ module acc_lane (
     input  logic [9:0]  issue_pixel,
     input  logic [9:0]  sat_level,
 
-    input  logic [63:0] read_a_even,
-    input  logic [63:0] read_a_odd,
-    input  logic [63:0] read_b_even,
-    input  logic [63:0] read_b_odd,
+    input  logic [59:0] read_a_even,
+    input  logic [59:0] read_a_odd,
+    input  logic [59:0] read_b_even,
+    input  logic [59:0] read_b_odd,
     output logic [63:0] write_word
 );
 
@@ -74,7 +74,7 @@ module acc_lane (
     logic        operation_sine;
     logic        operation_subtract;
 
-    logic [63:0] old_word;
+    logic [59:0] old_word;
     logic [10:0] old_level;
     logic [10:0] old_modulation;
     logic [8:0]  old_code;

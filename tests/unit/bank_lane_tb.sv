@@ -75,10 +75,10 @@ module bank_lane_tb;
         .issue_frame_type (issue_frame_type),
         .issue_pixel      (issue_pixel),
         .sat_level        (SAT_LEVEL),
-        .read_a_even      (read_word[0]),
-        .read_a_odd       (read_word[1]),
-        .read_b_even      (read_word[2]),
-        .read_b_odd       (read_word[3]),
+        .read_a_even      (read_word[0][59:0]),
+        .read_a_odd       (read_word[1][59:0]),
+        .read_b_even      (read_word[2][59:0]),
+        .read_b_odd       (read_word[3][59:0]),
         .write_word       (write_word)
     );
 

@@ -25,4 +25,9 @@ run bank_lane_tb \
     tests/unit/bank_lane_tb.sv rtl/bank_port.sv rtl/acc_lane.sv rtl/sram_512x64.sv rtl/clock_gate.sv \
     sim/kit_cells.sv "$kit_sram" "$kit_core"
 
+python3 tests/unit/dec_lane_vectors.py "$out/dec_lane" >/dev/null
+run dec_lane_tb \
+    tests/unit/dec_lane_tb.sv rtl/dec_lane.sv rtl/cordic_atan.sv rtl/period_index.sv rtl/clock_gate.sv \
+    sim/kit_cells.sv
+
 exit $status
