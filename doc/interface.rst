@@ -255,6 +255,13 @@ the whole word without reading it.
    * - 11, 12, 13, 14
      - ``cosine += x``, ``sine += x``, ``cosine -= x``, ``sine -= x``
 
+A code bit is 1 where the projector lit the pixel. The projector shows the
+Gray code of the period index in G7 to G0, and C is the lowest bit of the
+9-bit Gray code of the half-period index, so that ``{G7 .. G0, C}`` is that
+9-bit code. The fringes must not run more than a quarter period beyond either
+end of the coded range, since the range rule below can only catch pixels
+within that distance.
+
 The decode of one projector's word runs in these steps.
 
 1. The projector is valid when ``count`` is 15, ``saturated`` is 0 and
@@ -270,9 +277,11 @@ The decode of one projector's word runs in these steps.
    not valid, because the pixel lies outside the coded range.
 6. The unwrapped phase is ``p = 256 k + w``.
 
-The arctangent is defined bit-exactly. ``x = cosine`` and ``y = sine`` are
-held as 15-bit signed values and ``z`` as a 16-bit angle (65,536 is a full
-turn, arithmetic modulo 65,536). First, if ``x < 0``, then ``x = -x``,
+The arctangent is defined bit-exactly. ``x = 8 cosine`` and ``y = 8 sine``
+are held as 17-bit signed values, which never overflow, and ``z`` as a 16-bit
+angle (65,536 is a full turn, arithmetic modulo 65,536). The three guard bits
+keep the error within one step of ``w`` down to a modulation of 16, where
+plain integers would be almost five steps off. First, if ``x < 0``, then ``x = -x``,
 ``y = -y`` and ``z = 32768``, else ``z = 0``. Then for ``i`` from 0 to 11,
 with ``>>>`` an arithmetic shift right:
 

@@ -35,7 +35,8 @@ SIGNED_FIELDS = ("modulation", "sine", "cosine")
 
 # CORDIC angles atan(2^-i) in 1/65,536 of a turn
 ARCTAN_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
-CORDIC_WIDTH = 15
+CORDIC_WIDTH = 17
+CORDIC_GUARD_BITS = 3
 ANGLE_WIDTH = 16
 
 
@@ -129,8 +130,8 @@ def cordic_trace(cosine, sine):
     angle_mask = (1 << ANGLE_WIDTH) - 1
 
     # Pre-rotation into the right half plane
-    x = to_signed(cosine, CORDIC_WIDTH)
-    y = to_signed(sine, CORDIC_WIDTH)
+    x = to_signed(cosine << CORDIC_GUARD_BITS, CORDIC_WIDTH)
+    y = to_signed(sine << CORDIC_GUARD_BITS, CORDIC_WIDTH)
     if x < 0:
         x = to_signed(-x, CORDIC_WIDTH)
         y = to_signed(-y, CORDIC_WIDTH)

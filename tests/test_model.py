@@ -48,10 +48,9 @@ def step_error(w, exact):
 # Arctangent
 
 def test_cordic_against_atan2():
-    # Within one step of the rounded angle once the vector is at least 115 long.
-    # Shorter vectors lose their low bits in the shifts and come out up to 5
-    # steps off at 16, the default MIN_MODULATION.
-    for radius in (115, 128, 200, 300, 512, 800, 1023, 1447):
+    # Within one step of the rounded angle from a length of 16, the default
+    # MIN_MODULATION, thanks to the three guard bits.
+    for radius in (16, 24, 32, 64, 115, 200, 512, 1023, 1447):
         for i in range(720):
             angle = 2 * math.pi * (i + 0.25) / 720
             x = round(radius * math.cos(angle))
@@ -70,9 +69,9 @@ def test_cordic_error_of_short_vectors():
             y = round(radius * math.sin(angle))
             exact = math.atan2(y, x) / (2 * math.pi) * 256
             worst[radius] = max(worst[radius], step_error(wrapped_phase(x, y), exact))
-    assert worst[16] < 5
-    assert worst[32] < 3
-    assert worst[64] < 2
+    assert worst[16] < 1
+    assert worst[32] < 1
+    assert worst[64] < 1
 
 
 def test_cordic_hand_cases():
@@ -80,13 +79,13 @@ def test_cordic_hand_cases():
     assert cordic_trace(1, 1)[-1][2] == 7879
     assert wrapped_phase(1, 1) == 31
 
-    # (16, 0): y reaches 0 at i = 4 and stays there, so every later angle is added
-    assert [step[1] for step in cordic_trace(16, 0)] == [0, -16, -8, -2, 1, 0, 0, 0, 0, 0, 0, 0, 0]
-    assert cordic_trace(16, 0)[-1][2] == 801
-    assert wrapped_phase(16, 0) == 3
+    # (16, 0) becomes (128, 0) with the guard bits and settles just below zero
+    assert [step[1] for step in cordic_trace(16, 0)] == [0, -128, -64, -16, 10, -3, 3, 0, -1, -1, -1, -1, -1]
+    assert cordic_trace(16, 0)[-1][2] == 65533
+    assert wrapped_phase(16, 0) == 0
 
     # Pre-rotation adds half a turn
-    assert wrapped_phase(-16, 0) == 131
+    assert wrapped_phase(-16, 0) == 128
 
     # No signal at all: every angle is added
     assert cordic_trace(0, 0)[-1][2] == sum(ARCTAN_TABLE)
@@ -96,12 +95,12 @@ def test_cordic_hand_cases():
     assert wrapped_phase(-1023, 0) == 128
 
 
-def test_cordic_never_overflows_15_bits():
-    # Each iteration grows a component by at most its share of the other, plus one
-    bound = 2048
-    for i in range(len(ARCTAN_TABLE)):
-        bound = bound + (bound >> i) + 1
-    assert bound < 1 << 14
+def test_cordic_never_overflows_17_bits():
+    # A rotation keeps the length, and the iterations scale it by at most
+    # 1.6468 plus one unit of truncation each
+    length = math.hypot(2048, 2048) * 8
+    bound = length * 1.6468 + len(ARCTAN_TABLE)
+    assert bound < 1 << 16
 
     largest = 0
     inputs = list(range(-2048, 2048, 32)) + [-2047, 2047]
@@ -109,7 +108,7 @@ def test_cordic_never_overflows_15_bits():
         for y in inputs:
             for step_x, step_y, _ in cordic_trace(x, y):
                 largest = max(largest, abs(step_x), abs(step_y))
-    assert largest < 4800
+    assert largest < bound
 
 
 # Gray code and period index
