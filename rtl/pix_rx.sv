@@ -1,0 +1,318 @@
+// Pixel receiver. The pixel port is registered on the pixel clock, and pixel
+// pairs, frame ends and sequence starts go to the core as entries of a
+// 16-entry asynchronous FIFO with Gray pointers. rst_n and a restart reset
+// both sides at once, each side leaves reset through its own synchronizer,
+// and the pixel side writes nothing until it has seen the core side out of
+// reset and then a sequence start. A frame end or sequence start that finds
+// the FIFO full waits for a free entry, while a pair is lost and counted.
+module pix_rx (
+    input  logic       pix_clock,
+    input  logic       core_clock,
+    input  logic       rst_n,
+    input  logic       restart,
+    input  logic       test_mode,
+    input  logic [9:0] pix_d0,
+    input  logic [9:0] pix_d1,
+    input  logic       pix_fval,
+    input  logic       pix_lval,
+    input  logic       pix_sstart,
+    input  logic       entry_ready,
+    output logic       entry_valid,
+    output logic [1:0] entry_kind,
+    output logic [9:0] entry_d0,
+    output logic [9:0] entry_d1,
+    output logic       overflow
+);
+
+    localparam int DEPTH = 16;
+    localparam int WIDTH = $clog2(2 * DEPTH);
+    localparam int INDEX_WIDTH = $clog2(DEPTH);
+    localparam int OCCUPANCY_WIDTH = $clog2(DEPTH + 1);
+    localparam int LOST_WIDTH = 4;
+
+    localparam logic [1:0] KIND_PAIR = 2'd0;
+    localparam logic [1:0] KIND_FRAME_END = 2'd1;
+    localparam logic [1:0] KIND_SEQUENCE_START = 2'd2;
+
+    // Resets of both sides
+    logic fifo_reset_n;
+    logic pix_reset_n;
+    logic core_reset_n;
+
+    // Restart is kept off the resets in scan test, where the tester drives them.
+    assign fifo_reset_n = rst_n & (test_mode | !restart);
+
+    reset_sync u_pix_reset (
+        .clock        (pix_clock),
+        .reset_n      (fifo_reset_n),
+        .test_mode    (test_mode),
+        .sync_reset_n (pix_reset_n)
+    );
+
+    reset_sync u_core_reset (
+        .clock        (core_clock),
+        .reset_n      (fifo_reset_n),
+        .test_mode    (test_mode),
+        .sync_reset_n (core_reset_n)
+    );
+
+    // Core side out of reset
+    logic core_alive;
+    logic core_alive_seen;
+
+    always_ff @(posedge core_clock or negedge core_reset_n) begin
+        if (!core_reset_n)
+            core_alive <= 1'b0;
+        else
+            core_alive <= 1'b1;
+    end
+
+    synchronizer u_core_alive_sync (
+        .clock    (pix_clock),
+        .reset_n  (pix_reset_n),
+        .data_in  (core_alive),
+        .data_out (core_alive_seen)
+    );
+
+    // Pixel port registers, running through reset so that the first edge
+    // after it compares pix_sstart with the edge before
+    logic [9:0] d0_captured;
+    logic [9:0] d1_captured;
+    logic       fval_captured;
+    logic       lval_captured;
+    logic       sstart_captured;
+    logic       fval_previous;
+    logic       sstart_previous;
+
+    always_ff @(posedge pix_clock) begin
+        d0_captured <= pix_d0;
+        d1_captured <= pix_d1;
+        fval_captured <= pix_fval;
+        lval_captured <= pix_lval;
+        sstart_captured <= pix_sstart;
+        fval_previous <= fval_captured;
+        sstart_previous <= sstart_captured;
+    end
+
+    // Events of the pixel port
+    logic sequence_start;
+    logic frame_end;
+    logic pixel_pair;
+
+    assign sequence_start = sstart_captured & !sstart_previous & !fval_captured & core_alive_seen;
+    assign frame_end = fval_previous & !fval_captured;
+    assign pixel_pair = fval_captured & lval_captured;
+
+    // Entry to write, frame end first
+    logic                       armed;
+    logic                       end_pending;
+    logic                       start_pending;
+    logic                       want_end;
+    logic                       want_start;
+    logic                       want_pair;
+    logic                       full;
+    logic                       write_end;
+    logic                       write_start;
+    logic                       write_pair;
+    logic                       write_enable;
+    logic [1:0]                 write_kind;
+    logic                       lost;
+    logic [OCCUPANCY_WIDTH-1:0] write_occupancy;
+
+    assign want_end = end_pending | (frame_end & armed);
+    assign want_start = start_pending | sequence_start;
+    assign want_pair = pixel_pair & armed;
+
+    assign full = (write_occupancy == OCCUPANCY_WIDTH'(DEPTH));
+    assign write_end = want_end & !full;
+    assign write_start = want_start & !want_end & !full;
+    assign write_pair = want_pair & !want_end & !want_start & !full;
+    assign write_enable = write_end | write_start | write_pair;
+
+    always_comb begin
+        if (write_end)
+            write_kind = KIND_FRAME_END;
+        else if (write_start)
+            write_kind = KIND_SEQUENCE_START;
+        else
+            write_kind = KIND_PAIR;
+    end
+
+    // A marker that meets one of its kind still waiting is lost as well.
+    assign lost = (want_pair & !write_pair)
+                | (end_pending & frame_end & armed)
+                | (start_pending & sequence_start);
+
+    always_ff @(posedge pix_clock or negedge pix_reset_n) begin
+        if (!pix_reset_n) begin
+            armed <= 1'b0;
+            end_pending <= 1'b0;
+            start_pending <= 1'b0;
+        end else begin
+            armed <= armed | sequence_start;
+            end_pending <= want_end & !write_end;
+            start_pending <= want_start & !write_start;
+        end
+    end
+
+    // Pointers of the write side
+    logic [INDEX_WIDTH-1:0] write_index;
+    logic [WIDTH-1:0]       write_count;
+    logic [WIDTH-1:0]       write_gray;
+    logic [WIDTH-1:0]       read_count_seen;
+    logic [WIDTH-1:0]       read_gray;
+
+    fifo_pointer #(
+        .DEPTH (DEPTH)
+    ) u_write_pointer (
+        .clock   (pix_clock),
+        .reset_n (pix_reset_n),
+        .advance (write_enable),
+        .index   (write_index),
+        .count   (write_count),
+        .gray    (write_gray)
+    );
+
+    pointer_synchronizer #(
+        .DEPTH (DEPTH)
+    ) u_read_pointer_sync (
+        .clock   (pix_clock),
+        .reset_n (pix_reset_n),
+        .gray_in (read_gray),
+        .count   (read_count_seen)
+    );
+
+    fifo_occupancy #(
+        .DEPTH (DEPTH)
+    ) u_write_occupancy (
+        .write_count (write_count),
+        .read_count  (read_count_seen),
+        .occupancy   (write_occupancy)
+    );
+
+    // Entries, each on its own gated clock
+    logic [21:0] write_word;
+    logic [21:0] entry_words [DEPTH];
+
+    assign write_word = {write_kind, d1_captured, d0_captured};
+
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : entry_store
+        logic        entry_clock;
+        logic [21:0] word;
+
+        clock_gate u_clock_gate (
+            .clock       (pix_clock),
+            .enable      (write_enable & (write_index == INDEX_WIDTH'(entry))),
+            .test_enable (test_mode),
+            .gated_clock (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            word <= write_word;
+        end
+
+        assign entry_words[entry] = word;
+    end
+
+    // Pointers of the read side
+    logic [INDEX_WIDTH-1:0]     read_index;
+    logic [WIDTH-1:0]           read_count;
+    logic [WIDTH-1:0]           write_count_seen;
+    logic [OCCUPANCY_WIDTH-1:0] read_occupancy;
+    logic                       read_load;
+
+    pointer_synchronizer #(
+        .DEPTH (DEPTH)
+    ) u_write_pointer_sync (
+        .clock   (core_clock),
+        .reset_n (core_reset_n),
+        .gray_in (write_gray),
+        .count   (write_count_seen)
+    );
+
+    fifo_occupancy #(
+        .DEPTH (DEPTH)
+    ) u_read_occupancy (
+        .write_count (write_count_seen),
+        .read_count  (read_count),
+        .occupancy   (read_occupancy)
+    );
+
+    assign read_load = (read_occupancy != '0) & (!entry_valid | entry_ready);
+
+    fifo_pointer #(
+        .DEPTH (DEPTH)
+    ) u_read_pointer (
+        .clock   (core_clock),
+        .reset_n (core_reset_n),
+        .advance (read_load),
+        .index   (read_index),
+        .count   (read_count),
+        .gray    (read_gray)
+    );
+
+    // Head entry
+    always_ff @(posedge core_clock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            entry_valid <= 1'b0;
+            entry_kind <= KIND_PAIR;
+            entry_d0 <= '0;
+            entry_d1 <= '0;
+        end else begin
+            if (read_load)
+                entry_valid <= 1'b1;
+            else if (entry_ready)
+                entry_valid <= 1'b0;
+
+            if (read_load) begin
+                entry_kind <= entry_words[read_index][21:20];
+                entry_d1 <= entry_words[read_index][19:10];
+                entry_d0 <= entry_words[read_index][9:0];
+            end
+        end
+    end
+
+    // Lost entries, counted in Gray code and reported to the core one at a time
+    logic [LOST_WIDTH-1:0] lost_count;
+    logic [LOST_WIDTH-1:0] next_lost_count;
+    logic [LOST_WIDTH-1:0] lost_gray;
+    logic [LOST_WIDTH-1:0] lost_count_seen;
+    logic [LOST_WIDTH-1:0] lost_count_reported;
+    logic                  report_lost;
+
+    assign next_lost_count = lost_count + 1'b1;
+
+    always_ff @(posedge pix_clock or negedge pix_reset_n) begin
+        if (!pix_reset_n) begin
+            lost_count <= '0;
+            lost_gray <= '0;
+        end else if (lost) begin
+            lost_count <= next_lost_count;
+            lost_gray <= next_lost_count ^ (next_lost_count >> 1);
+        end
+    end
+
+    pointer_synchronizer #(
+        .DEPTH (1 << (LOST_WIDTH - 1))
+    ) u_lost_count_sync (
+        .clock   (core_clock),
+        .reset_n (core_reset_n),
+        .gray_in (lost_gray),
+        .count   (lost_count_seen)
+    );
+
+    assign report_lost = (lost_count_seen != lost_count_reported);
+
+    always_ff @(posedge core_clock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            lost_count_reported <= '0;
+            overflow <= 1'b0;
+        end else begin
+            if (report_lost)
+                lost_count_reported <= lost_count_reported + 1'b1;
+
+            overflow <= report_lost;
+        end
+    end
+
+endmodule
