@@ -18,22 +18,22 @@ module cordic_atan (
         16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5
     };
 
-    logic signed [14:0] x [STAGES + 1];
-    logic signed [14:0] y [STAGES + 1];
+    logic signed [16:0] x [STAGES + 1];
+    logic signed [16:0] y [STAGES + 1];
     logic        [15:0] z [STAGES + 1];
 
-    logic signed [14:0] wide_cosine;
-    logic signed [14:0] wide_sine;
+    logic signed [16:0] wide_cosine;
+    logic signed [16:0] wide_sine;
 
     logic               last_up;
     logic               final_up;
-    logic signed [14:0] last_y;
+    logic signed [16:0] last_y;
     logic        [7:0]  rounded_up;
     logic        [7:0]  rounded_down;
 
-    // Right half plane
-    assign wide_cosine = 15'(signed'(cosine));
-    assign wide_sine   = 15'(signed'(sine));
+    // Three guard bits, then the right half plane
+    assign wide_cosine = 17'(signed'({cosine, 3'b000}));
+    assign wide_sine   = 17'(signed'({sine, 3'b000}));
 
     always_ff @(posedge clock) begin
         if (wide_cosine < 0) begin
