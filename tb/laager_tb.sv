@@ -1,0 +1,1172 @@
+// Top-level testbench of laager_chip, checked against the vectors in tests/cases
+`timescale 1ns/1ps
+
+`include "laager_tb_pkg.sv"
+`include "ring_master.sv"
+`include "pixel_source.sv"
+`include "result_receiver.sv"
+
+module laager_tb;
+
+    import laager_tb_pkg::*;
+
+    localparam int CASES = 4;
+    localparam int FRAMES = 30;
+    localparam int PAIRS = 1024;
+    // scene0_alt has no frames of its own: scene0's frames with other parameters
+    localparam string CASE_NAMES [CASES] = '{"scene0", "scene1", "scene2", "scene0_alt"};
+
+    // Gaps in pix_clk edges after the last fall of pix_fval
+    localparam int START_GAP = 2;
+    localparam int PASS_GAP = 1098;
+
+    // Registers
+    localparam logic [6:0] CHIP_ID = 7'h00;
+    localparam logic [6:0] CONTROL = 7'h01;
+    localparam logic [6:0] MIN_MODULATION = 7'h02;
+    localparam logic [6:0] AGREE_TOLERANCE = 7'h03;
+    localparam logic [6:0] SAT_LEVEL = 7'h04;
+    localparam logic [6:0] CONFIG = 7'h05;
+    localparam logic [6:0] STATUS = 7'h08;
+    localparam logic [6:0] ERRORS = 7'h09;
+    localparam logic [6:0] FRAME_ERROR_COUNT = 7'h0A;
+    localparam logic [6:0] DROP_COUNT = 7'h0B;
+    localparam logic [6:0] WINDOW_COUNT = 7'h0C;
+    localparam logic [6:0] BIST_FAIL = 7'h0D;
+    localparam logic [6:0] PASS_CYCLES = 7'h0E;
+    localparam logic [6:0] RESULT_PEAK = 7'h0F;
+
+    // CONTROL commands
+    localparam logic [15:0] RESTART = 16'h0001;
+    localparam logic [15:0] BIST_START = 16'h0002;
+    localparam logic [15:0] BIST_ABORT = 16'h0004;
+    localparam logic [15:0] CLEAR_ERRORS = 16'h0008;
+
+    // STATUS bits
+    localparam logic [15:0] SEQUENCE_ACTIVE = 16'h0001;
+    localparam logic [15:0] PASS_ACTIVE = 16'h0002;
+    localparam logic [15:0] BIST_RUNNING = 16'h0004;
+    localparam logic [15:0] BIST_DONE = 16'h0008;
+    localparam logic [15:0] BIST_PASS = 16'h0010;
+    localparam logic [15:0] BIST_ABORTED = 16'h0020;
+    localparam logic [15:0] WINDOWS_OWED = 16'h0040;
+
+    // ERRORS bits
+    localparam logic [15:0] FRAME_ERROR = 16'h0001;
+    localparam logic [15:0] SEQUENCE_DROPPED = 16'h0002;
+    localparam logic [15:0] STRAY_FRAME = 16'h0004;
+    localparam logic [15:0] BIST_REFUSED = 16'h0008;
+    localparam logic [15:0] WINDOW_OVERFLOW = 16'h0010;
+    localparam logic [15:0] PIXEL_OVERFLOW = 16'h0040;
+
+    localparam logic [15:0] ALL = 16'hFFFF;
+
+    // Pins
+    logic core_clk = 1'b0;
+    logic pix_clk = 1'b0;
+    logic ring_clk = 1'b0;
+    logic rst_n = 1'b1;
+    logic [9:0] pix_d0;
+    logic [9:0] pix_d1;
+    logic pix_fval;
+    logic pix_lval;
+    logic pix_sstart;
+    logic res_clk;
+    logic [17:0] res_d0;
+    logic [17:0] res_d1;
+    logic res_valid;
+    logic res_ready;
+    logic ring_in;
+    logic ring_out;
+
+    laager_chip dut (
+        .core_clk   (core_clk),
+        .pix_clk    (pix_clk),
+        .pix_d0     (pix_d0),
+        .pix_d1     (pix_d1),
+        .pix_fval   (pix_fval),
+        .pix_lval   (pix_lval),
+        .pix_sstart (pix_sstart),
+        .res_clk    (res_clk),
+        .res_d0     (res_d0),
+        .res_d1     (res_d1),
+        .res_valid  (res_valid),
+        .res_ready  (res_ready),
+        .ring_clk   (ring_clk),
+        .ring_in    (ring_in),
+        .ring_out   (ring_out),
+        .rst_n      (rst_n),
+        .test_mode  (1'b0),
+        .scan_en    (1'b0)
+    );
+
+    ring_master u_ring (
+        .ring_clk (ring_clk),
+        .rst_n    (rst_n),
+        .ring_out (ring_out),
+        .ring_in  (ring_in)
+    );
+
+    pixel_source u_pixel (
+        .pix_clk    (pix_clk),
+        .pix_d0     (pix_d0),
+        .pix_d1     (pix_d1),
+        .pix_fval   (pix_fval),
+        .pix_lval   (pix_lval),
+        .pix_sstart (pix_sstart)
+    );
+
+    result_receiver u_receiver (
+        .res_clk   (res_clk),
+        .rst_n     (rst_n),
+        .res_d0    (res_d0),
+        .res_d1    (res_d1),
+        .res_valid (res_valid),
+        .res_ready (res_ready)
+    );
+
+    // Run settings
+    string test_name = "";
+    int unsigned seed = 1;
+    int unsigned random_state = 1;
+    real core_period = 8.695;
+    real core_high = 4.347;
+    real core_low = 4.348;
+    real core_phase = 0.0;
+    real pix_phase = 0.0;
+    real ring_phase = 0.0;
+    real watchdog_ns = 3.0e6;
+    logic clocks_configured = 1'b0;
+    int unsigned error_count = 0;
+
+    logic [16:0] parameters [CASES * 3];
+    int unsigned release_edge = 0;
+    logic traffic_stop = 1'b0;
+    logic [15:0] frame_errors = 16'd0;
+
+    task automatic fail(input string message);
+        error_count++;
+        $display("BENCH FAIL %s: %s (at %0t)", test_name, message, $realtime);
+        $error("%s", message);
+    endtask
+
+    function automatic int unsigned random_next();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 17);
+        random_state = random_state ^ (random_state << 5);
+        return random_state;
+    endfunction
+
+    function automatic real random_real(input real low, input real high);
+        return low + (high - low) * real'(random_next() % 1000000) / 1.0e6;
+    endfunction
+
+    // Clocks
+    initial begin
+        wait (clocks_configured);
+        #(core_phase);
+        forever begin
+            core_clk = 1'b1;
+            #(core_high);
+            core_clk = 1'b0;
+            #(core_low);
+        end
+    end
+
+    initial begin
+        wait (clocks_configured);
+        #(pix_phase);
+        forever begin
+            pix_clk = 1'b1;
+            #(5.0);
+            pix_clk = 1'b0;
+            #(5.0);
+        end
+    end
+
+    initial begin
+        wait (clocks_configured);
+        #(ring_phase);
+        forever begin
+            ring_clk = 1'b1;
+            #(25.0);
+            ring_clk = 1'b0;
+            #(25.0);
+        end
+    end
+
+    function automatic real edge_distance(input real time_ns, input real phase, input real period);
+        real offset;
+        offset = time_ns - phase - period * $floor((time_ns - phase) / period);
+        return offset < period - offset ? offset : period - offset;
+    endfunction
+
+    // A time clear of the rising edges, so that each domain's release edge is certain
+    function automatic real quiet_time(input real from);
+        real candidate;
+        candidate = from;
+        while (edge_distance(candidate, pix_phase, 10.0) < 1.5 ||
+               edge_distance(candidate, ring_phase, 50.0) < 1.5 ||
+               edge_distance(candidate, core_phase, core_period) < 0.6)
+            candidate = candidate + 0.25;
+        return candidate;
+    endfunction
+
+    // Resets
+    task automatic assert_reset();
+        rst_n = 1'b0;
+        u_receiver.clear();
+    endtask
+
+    task automatic release_reset(input logic quiet);
+        if (quiet)
+            #(quiet_time($realtime) - $realtime);
+        rst_n = 1'b1;
+        release_edge = u_pixel.edge_count;
+    endtask
+
+    task automatic pulse_reset(input real length, input logic quiet);
+        assert_reset();
+        #(length);
+        release_reset(quiet);
+    endtask
+
+    // First pix_clk edge at which the pixel domain is out of reset
+    function automatic int unsigned first_edge_after_reset(input logic quiet);
+        return release_edge + (quiet ? 3 : 4);
+    endfunction
+
+    task automatic power_up(input real length);
+        #(0.2);
+        rst_n = 1'b0;
+        #(0.8);
+        u_receiver.armed = 1'b1;
+        u_ring.armed = 1'b1;
+        #(length - 1.0);
+        release_reset(1'b1);
+    endtask
+
+    // Vectors
+    task automatic load_cases();
+        logic loaded;
+        int file;
+        string path;
+        for (int c = 0; c < CASES; c++) begin
+            if (c < 3) begin
+                path = {"tests/cases/", CASE_NAMES[c], ".pix.hex"};
+                u_pixel.load(c, path, loaded);
+                if (!loaded)
+                    fail({"missing or short vector file ", path});
+            end
+
+            path = {"tests/cases/", CASE_NAMES[c], ".res.hex"};
+            u_receiver.load(c, path, loaded);
+            if (!loaded)
+                fail({"missing or short vector file ", path});
+
+            path = {"tests/cases/", CASE_NAMES[c], ".par.hex"};
+            for (int i = 0; i < 3; i++)
+                parameters[c * 3 + i] = 17'h10000;
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                fail({"missing vector file ", path});
+            end else begin
+                $fclose(file);
+                $readmemh(path, parameters, c * 3, c * 3 + 2);
+                for (int i = 0; i < 3; i++)
+                    if (parameters[c * 3 + i][16])
+                        fail({"short vector file ", path});
+            end
+        end
+
+        // Runs that follow a reset decode scene0 with the reset values
+        if (parameters[0] != 17'd16 || parameters[1] != 17'd64 || parameters[2] != 17'd1020)
+            fail("scene0 is not at the reset values of the parameters");
+    endtask
+
+    // Register access
+    task automatic write_register(input logic [6:0] address, input logic [15:0] data);
+        u_ring.write_register(address, data);
+    endtask
+
+    task automatic read_register(input logic [6:0] address, output logic [15:0] data);
+        u_ring.read_register(address, data);
+    endtask
+
+    task automatic expect_register(input logic [6:0] address, input logic [15:0] expected,
+                                   input logic [15:0] mask, input string what);
+        logic [15:0] value;
+        u_ring.read_register(address, value);
+        if ((value & mask) !== (expected & mask))
+            fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h under mask 0x%04h",
+                           what, address, value, expected, mask));
+    endtask
+
+    // Commands act within 1 us, and status is at most 1 us old when read
+    task automatic command(input logic [15:0] bits);
+        u_ring.write_register(CONTROL, bits);
+        #(2000.0);
+    endtask
+
+    task automatic write_parameters(input int case_index);
+        write_register(MIN_MODULATION, parameters[case_index * 3][15:0]);
+        write_register(AGREE_TOLERANCE, parameters[case_index * 3 + 1][15:0]);
+        write_register(SAT_LEVEL, parameters[case_index * 3 + 2][15:0]);
+    endtask
+
+    task automatic expect_parameters(input int case_index, input string what);
+        expect_register(MIN_MODULATION, parameters[case_index * 3][15:0], ALL, what);
+        expect_register(AGREE_TOLERANCE, parameters[case_index * 3 + 1][15:0], ALL, what);
+        expect_register(SAT_LEVEL, parameters[case_index * 3 + 2][15:0], ALL, what);
+    endtask
+
+    // Sequences
+    task automatic expect_window(input window_kind_t kind, input int case_index);
+        u_receiver.expect_window(kind, case_index);
+    endtask
+
+    task automatic start_at(input int unsigned edge_index);
+        u_pixel.sequence_start(edge_index, 1);
+    endtask
+
+    task automatic start_after_frame(input int unsigned gap);
+        u_pixel.sequence_start(u_pixel.fall_edge + gap, 1);
+    endtask
+
+    task automatic wait_windows(input real timeout_us, input string what);
+        real waited;
+        waited = 0.0;
+        while ((u_receiver.pending() != 0 || u_receiver.pair_index != 0) && waited < timeout_us) begin
+            #(1000.0);
+            waited = waited + 1.0;
+        end
+        if (u_receiver.pending() != 0 || u_receiver.pair_index != 0)
+            fail($sformatf("%s: %0d windows still owed, %0d pairs into the current one after %0.0f us",
+                           what, u_receiver.pending(), u_receiver.pair_index, timeout_us));
+    endtask
+
+    task automatic expect_no_pairs_since(input longint unsigned count, input string what);
+        if (u_receiver.total_pairs != count)
+            fail($sformatf("%s: %0d pairs arrived where none was owed", what, u_receiver.total_pairs - count));
+    endtask
+
+    // Random traffic for the reset runs: sequence starts with a few frames of
+    // random length (every window is source 0), and parameter writes
+    task automatic random_pixels();
+        int frames;
+        int pairs;
+        while (!traffic_stop) begin
+            expect_window(ZERO, 0);
+            start_after_frame(START_GAP + random_next() % 40);
+            if (traffic_stop)
+                break;
+            frames = random_next() % 4;
+            for (int j = 0; j < frames && !traffic_stop; j++) begin
+                case (random_next() % 4)
+                    0: pairs = 1000 + random_next() % 60;
+                    default: pairs = PAIRS;
+                endcase
+                u_pixel.send_frame(random_next() % CASES, random_next() % FRAMES, pairs, -1, 0, -1);
+            end
+        end
+    endtask
+
+    task automatic random_ring();
+        while (!traffic_stop) begin
+            #(random_real(100.0, 3000.0));
+            if (!traffic_stop)
+                u_ring.send(u_ring.frame(4'd0, 1'b0, 7'(MIN_MODULATION + random_next() % 3), 16'(random_next())),
+                            1'b1);
+        end
+    endtask
+
+    task automatic stop_traffic();
+        traffic_stop = 1'b1;
+        u_pixel.stop();
+    endtask
+
+    task automatic resume_traffic();
+        traffic_stop = 1'b0;
+        u_pixel.abort = 1'b0;
+    endtask
+
+    // Run: sustained
+    task automatic run_sustained();
+        logic [15:0] config_value;
+        logic [15:0] pass_cycles;
+        logic [15:0] peak;
+        int lanes;
+        int entries;
+        real last_fall;
+
+        write_parameters(0);
+        #(1000.0);
+        for (int k = 0; k < 3; k++) begin
+            expect_window(EXACT, k);
+            start_after_frame(k == 0 ? START_GAP : PASS_GAP);
+            fork
+                u_pixel.send_frames(k, 0, FRAMES);
+                begin
+                    #(20000.0);
+                    expect_register(STATUS, SEQUENCE_ACTIVE, 16'h003F, "STATUS while frames arrive");
+                    if (k < 2)
+                        write_parameters(k + 1);
+                end
+            join
+            if (k == 0) begin
+                #(2000.0);
+                expect_register(STATUS, PASS_ACTIVE, 16'h003F, "STATUS after the last frame");
+            end
+        end
+        last_fall = u_pixel.fall_time;
+        wait_windows(200.0, "sustained windows");
+
+        read_register(CONFIG, config_value);
+        read_register(PASS_CYCLES, pass_cycles);
+        read_register(RESULT_PEAK, peak);
+        lanes = int'(config_value[3:0]);
+        entries = int'(config_value[15:4]);
+        if (lanes != 1 && lanes != 2)
+            fail($sformatf("CONFIG gives %0d decode lanes", lanes));
+        if (lanes != 0 && int'(pass_cycles) < 2048 / lanes)
+            fail($sformatf("PASS_CYCLES %0d is below 2048 / %0d lanes", pass_cycles, lanes));
+        if (peak == 16'd0 || int'(peak) > entries)
+            fail($sformatf("RESULT_PEAK %0d outside 1 to the %0d buffer entries", peak, entries));
+        expect_register(WINDOW_COUNT, 16'd3, ALL, "windows of three sequences");
+        expect_register(ERRORS, 16'h0000, ALL, "no error in sustained traffic");
+        expect_register(FRAME_ERROR_COUNT, 16'h0000, ALL, "no frame error");
+        expect_register(DROP_COUNT, 16'h0000, ALL, "no dropped start");
+        expect_register(STATUS, 16'h0000, ALL, "idle after the last window");
+
+        $display("FIGURE decode_cycles %0d", pass_cycles);
+        $display("FIGURE decode_lanes %0d", lanes);
+        $display("FIGURE result_fifo_peak %0d", peak);
+        // Inside the last decode pass: from its first pair at the port to the
+        // last fall of pix_fval plus the pass length
+        $display("FIGURE pass_start_ns %0d", int'(u_receiver.last_window_first_time));
+        $display("FIGURE pass_end_ns %0d", int'(last_fall + real'(pass_cycles) * core_period));
+    endtask
+
+    // Run: ready_random
+    task automatic run_ready_random();
+        u_receiver.ready_mode = READY_RANDOM;
+        write_parameters(1);
+        #(1000.0);
+        expect_window(EXACT, 1);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(1, 0, FRAMES);
+
+        // A stalled pass ends only when the receiver has taken enough pairs
+        wait_windows(500.0, "window under random ready");
+        for (int i = 0; i < 5; i++)
+            expect_window(ZERO, 0);
+        u_pixel.quick_starts(u_pixel.fall_edge + START_GAP, 6);
+        wait_windows(500.0, "source-0 windows under random ready");
+
+        // More than 255 windows owed
+        u_receiver.ready_mode = READY_LOW;
+        #(100.0);
+        for (int i = 0; i < 256; i++)
+            expect_window(ZERO, 0);
+        u_pixel.quick_starts(u_pixel.fall_edge + START_GAP, 260);
+        #(2000.0);
+        expect_register(ERRORS, WINDOW_OVERFLOW, ALL, "more than 255 windows owed");
+        expect_register(STATUS, WINDOWS_OWED, 16'h007E, "windows owed");
+
+        pulse_reset(100.0, 1'b1);
+        u_receiver.ready_mode = READY_RANDOM;
+        write_parameters(2);
+        #(1000.0);
+        expect_window(EXACT, 2);
+        start_at(first_edge_after_reset(1'b1));
+        u_pixel.send_frames(2, 0, FRAMES);
+        wait_windows(500.0, "window after the overflow");
+        expect_register(ERRORS, 16'h0000, ALL, "no error after reset");
+    endtask
+
+    // Run: frames
+    task automatic run_frames();
+        write_parameters(0);
+        #(1000.0);
+
+        // Short frame
+        expect_window(ZERO, 0);
+        start_after_frame(START_GAP);
+        for (int j = 0; j < FRAMES; j++)
+            u_pixel.send_frame(0, j, j == 7 ? PAIRS - 1 : PAIRS, -1, 0, -1);
+        #(2000.0);
+        expect_register(ERRORS, FRAME_ERROR, ALL, "short frame");
+        expect_register(FRAME_ERROR_COUNT, 16'd1, ALL, "short frame");
+
+        // Long frame
+        expect_window(ZERO, 0);
+        start_after_frame(PASS_GAP);
+        for (int j = 0; j < FRAMES; j++)
+            u_pixel.send_frame(0, j, j == 20 ? PAIRS + 2 : PAIRS, -1, 0, -1);
+        #(2000.0);
+        expect_register(ERRORS, FRAME_ERROR, ALL, "long frame");
+        expect_register(FRAME_ERROR_COUNT, 16'd2, ALL, "long frame");
+        wait_windows(100.0, "windows of bad sequences");
+
+        command(CLEAR_ERRORS);
+        expect_register(ERRORS, 16'h0000, ALL, "after CLEAR_ERRORS");
+        expect_register(FRAME_ERROR_COUNT, 16'd0, ALL, "after CLEAR_ERRORS");
+
+        // Legal frames: pix_lval glitches, lines, a start held for three
+        // cycles and a start inside a frame
+        expect_window(EXACT, 0);
+        u_pixel.sequence_start(u_pixel.fall_edge + PASS_GAP, 3);
+        for (int j = 0; j < FRAMES; j++)
+            u_pixel.send_frame(0, j, PAIRS, 1 + random_next() % (PAIRS - 2), j == 3 ? 128 : 0, j == 5 ? 500 : -1);
+        wait_windows(100.0, "window of glitched frames");
+        expect_register(ERRORS, 16'h0000, ALL, "legal frames");
+        expect_register(FRAME_ERROR_COUNT, 16'd0, ALL, "legal frames");
+    endtask
+
+    // Run: lost_frame
+    task automatic run_lost_frame();
+        int unsigned good_fall;
+
+        write_parameters(0);
+        #(1000.0);
+
+        // 29 frames, then a new start
+        expect_window(ZERO, 1);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(1, 0, FRAMES - 1);
+        expect_window(EXACT, 0);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(0, 0, FRAMES);
+        good_fall = u_pixel.fall_edge;
+
+        // A start during the decode pass is dropped with its frames
+        expect_window(ZERO, 2);
+        start_after_frame(START_GAP);
+        fork
+            u_pixel.send_frame(2, 0, PAIRS, -1, 0, -1);
+            write_parameters(2);
+        join
+
+        expect_window(EXACT, 2);
+        if (u_pixel.fall_edge + START_GAP > good_fall + PASS_GAP)
+            start_after_frame(START_GAP);
+        else
+            start_at(good_fall + PASS_GAP);
+        u_pixel.send_frames(2, 0, FRAMES);
+        wait_windows(100.0, "windows around a lost frame and a dropped start");
+
+        expect_register(ERRORS, SEQUENCE_DROPPED | STRAY_FRAME, ALL, "dropped start");
+        expect_register(DROP_COUNT, 16'd1, ALL, "dropped start");
+        expect_register(FRAME_ERROR_COUNT, 16'd0, ALL, "no frame error");
+    endtask
+
+    // Run: stale_words
+    task automatic run_stale_words();
+        write_parameters(2);
+        #(1000.0);
+
+        // First sequence after power-up, whatever the SRAMs hold
+        expect_window(EXACT, 2);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(2, 0, FRAMES);
+
+        // Aborted sequence
+        expect_window(ZERO, 1);
+        start_after_frame(PASS_GAP);
+        fork
+            u_pixel.send_frames(1, 0, 10);
+            write_parameters(0);
+        join
+
+        // Bright frame that ends early
+        expect_window(ZERO, 0);
+        start_after_frame(START_GAP);
+        u_pixel.send_frame(0, 0, 700, -1, 0, -1);
+        u_pixel.send_frames(0, 1, FRAMES - 1);
+
+        expect_window(EXACT, 0);
+        start_after_frame(PASS_GAP);
+        u_pixel.send_frames(0, 0, FRAMES);
+        wait_windows(100.0, "windows over stale words");
+
+        expect_register(ERRORS, FRAME_ERROR, ALL, "early end of a bright frame");
+        expect_register(FRAME_ERROR_COUNT, 16'd1, ALL, "early end of a bright frame");
+    endtask
+
+    // Run: restart
+    task automatic run_restart();
+        write_parameters(0);
+        #(1000.0);
+
+        // In mid-window with res_ready high
+        expect_window(PREFIX, 0);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(0, 0, FRAMES);
+        #(3500.0);
+        command(RESTART);
+        wait_windows(100.0, "window cut by a restart");
+        if (u_receiver.last_exact_prefix >= PAIRS)
+            fail("the restart did not reach the window in progress");
+        expect_register(STATUS, 16'h0000, 16'h007F, "after a restart in mid-window");
+
+        // In a stalled pass
+        write_parameters(1);
+        #(1000.0);
+        u_receiver.ready_mode = READY_LOW;
+        expect_window(PREFIX, 1);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(1, 0, FRAMES);
+        #(20000.0);
+        expect_register(STATUS, PASS_ACTIVE | WINDOWS_OWED, 16'h007F, "stalled pass");
+        command(RESTART);
+        expect_register(STATUS, WINDOWS_OWED, 16'h007F, "after a restart in a stalled pass");
+        u_receiver.ready_mode = READY_HIGH;
+        wait_windows(100.0, "window of a stalled pass");
+        if (u_receiver.last_exact_prefix >= PAIRS)
+            fail("the restart did not end the stalled pass");
+
+        // During BIST
+        command(BIST_START);
+        expect_register(STATUS, BIST_RUNNING, BIST_RUNNING | BIST_ABORTED, "BIST running");
+        command(RESTART);
+        expect_register(STATUS, BIST_ABORTED, BIST_RUNNING | BIST_PASS | BIST_ABORTED, "restart during BIST");
+
+        // A sequence after all three
+        write_parameters(2);
+        #(1000.0);
+        expect_window(EXACT, 2);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(2, 0, FRAMES);
+        wait_windows(100.0, "window after restarts");
+        expect_register(ERRORS, 16'h0000, ALL, "restarts set no error");
+    endtask
+
+    // Run: bist
+    task automatic wait_bist(input real started, input string what);
+        logic [15:0] value;
+        value = 16'h0000;
+        while ((value & BIST_DONE) == 16'h0000 && $realtime - started < 200000.0) begin
+            #(5000.0);
+            read_register(STATUS, value);
+        end
+        if ((value & BIST_DONE) == 16'h0000)
+            fail($sformatf("%s: no BIST_DONE 200 us after BIST_START", what));
+        else
+            $display("%s: BIST_DONE read %0.1f us after BIST_START was sent", what, ($realtime - started) / 1000.0);
+    endtask
+
+    task automatic run_bist();
+        real started;
+
+        // With no pixel traffic
+        started = $realtime;
+        command(BIST_START);
+        expect_register(STATUS, BIST_RUNNING, BIST_RUNNING, "BIST running");
+        wait_bist(started, "BIST alone");
+        expect_register(STATUS, BIST_DONE | BIST_PASS, BIST_RUNNING | BIST_DONE | BIST_PASS | BIST_ABORTED,
+                        "BIST alone");
+        expect_register(BIST_FAIL, 16'h0000, ALL, "BIST alone");
+        expect_register(ERRORS, 16'h0000, ALL, "BIST alone");
+
+        // Pixel starts during BIST give no window, a second BIST_START is ignored
+        started = $realtime;
+        command(BIST_START);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(1, 0, 2);
+        command(BIST_START);
+        expect_register(STATUS, BIST_RUNNING, BIST_RUNNING | BIST_ABORTED, "BIST with pixel traffic");
+        wait_bist(started, "BIST with pixel traffic");
+        expect_register(STATUS, BIST_DONE | BIST_PASS, BIST_RUNNING | BIST_DONE | BIST_PASS | BIST_ABORTED,
+                        "BIST with pixel traffic");
+        expect_register(ERRORS, 16'h0000, ALL & ~STRAY_FRAME, "BIST_START while BIST runs");
+
+        // BIST_ABORT
+        command(BIST_START);
+        command(BIST_ABORT);
+        expect_register(STATUS, BIST_ABORTED, BIST_RUNNING | BIST_PASS | BIST_ABORTED, "BIST_ABORT");
+
+        // BIST_START during a sequence and during its decode pass
+        expect_window(EXACT, 0);
+        start_after_frame(START_GAP);
+        fork
+            u_pixel.send_frames(0, 0, FRAMES);
+            begin
+                #(50000.0);
+                command(BIST_START);
+                expect_register(ERRORS, BIST_REFUSED, BIST_REFUSED, "BIST_START during a sequence");
+                expect_register(STATUS, SEQUENCE_ACTIVE | BIST_ABORTED, 16'h0037, "BIST_START during a sequence");
+                command(CLEAR_ERRORS);
+                expect_register(ERRORS, 16'h0000, ALL, "CLEAR_ERRORS during a sequence");
+            end
+        join
+        #(500.0);
+        command(BIST_START);
+        expect_register(ERRORS, BIST_REFUSED, ALL, "BIST_START during a decode pass");
+        expect_register(STATUS, BIST_ABORTED, BIST_RUNNING | BIST_ABORTED, "BIST_START during a decode pass");
+        wait_windows(100.0, "window after BIST");
+    endtask
+
+    // Run: params
+    task automatic run_params();
+        int differ;
+        differ = 0;
+        for (int i = 0; i < PAIRS; i++)
+            if (u_receiver.expected_pair(0, i) != u_receiver.expected_pair(3, i))
+                differ++;
+        $display("scene0 and scene0_alt differ in %0d of %0d pairs", differ, PAIRS);
+        if (differ == 0)
+            fail("scene0_alt gives the same window as scene0, so the parameter runs show nothing");
+
+        write_parameters(0);
+        #(1000.0);
+
+        // Write in mid-pass: the window keeps the settings of its start
+        expect_window(EXACT, 0);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(0, 0, FRAMES);
+        #(500.0);
+        write_parameters(3);
+
+        // Start right at the end of the pass takes the new settings, and a
+        // write during the frames does not reach this window
+        expect_window(EXACT, 3);
+        start_after_frame(PASS_GAP);
+        fork
+            u_pixel.send_frames(3, 0, FRAMES);
+            begin
+                #(30000.0);
+                write_parameters(0);
+            end
+        join
+        wait_windows(100.0, "windows around parameter writes");
+        expect_parameters(0, "parameters read back");
+    endtask
+
+    // Run: ring
+    task automatic ring_pass_through(input logic [3:0] hop, input logic read, input logic [6:0] address,
+                                     input logic [15:0] data);
+        logic [30:0] returned;
+        logic [30:0] expected;
+        u_ring.access(hop, read, address, data, 1'b0, 1'b1, returned);
+        expected = u_ring.frame(hop - 4'd1, read, address, data);
+        if (returned !== expected)
+            fail($sformatf("frame for another chip returned %s, expected %s",
+                           u_ring.describe(returned), u_ring.describe(expected)));
+    endtask
+
+    task automatic run_ring();
+        logic [15:0] value;
+        logic [30:0] returned;
+        logic [30:0] expected;
+        logic idle;
+        int unsigned first_start;
+        int unsigned second_start;
+
+        // Identifier and reset values
+        expect_register(CHIP_ID, 16'h51D0, ALL, "CHIP_ID");
+        expect_register(CONTROL, 16'h0000, ALL, "CONTROL reads 0");
+        expect_register(MIN_MODULATION, 16'd16, ALL, "reset value");
+        expect_register(AGREE_TOLERANCE, 16'd64, ALL, "reset value");
+        expect_register(SAT_LEVEL, 16'd1020, ALL, "reset value");
+        read_register(CONFIG, value);
+        if (value[3:0] != 4'd1 && value[3:0] != 4'd2)
+            fail($sformatf("CONFIG 0x%04h gives %0d decode lanes", value, value[3:0]));
+        if (value[15:4] == 12'd0)
+            fail("CONFIG gives no result buffer entries");
+        expect_register(STATUS, 16'h0000, ALL, "reset value");
+        expect_register(ERRORS, 16'h0000, ALL, "reset value");
+        expect_register(FRAME_ERROR_COUNT, 16'h0000, ALL, "reset value");
+        expect_register(DROP_COUNT, 16'h0000, ALL, "reset value");
+        expect_register(WINDOW_COUNT, 16'h0000, ALL, "reset value");
+        expect_register(BIST_FAIL, 16'h0000, ALL, "reset value");
+        expect_register(PASS_CYCLES, 16'h0000, ALL, "reset value");
+        expect_register(RESULT_PEAK, 16'h0000, ALL, "reset value");
+        expect_register(7'h06, 16'h0000, ALL, "unmapped address");
+        expect_register(7'h07, 16'h0000, ALL, "unmapped address");
+        expect_register(7'h10, 16'h0000, ALL, "unmapped address");
+        expect_register(7'h7F, 16'h0000, ALL, "unmapped address");
+
+        // Writes and read-back
+        write_register(MIN_MODULATION, 16'h02A5);
+        expect_register(MIN_MODULATION, 16'h02A5, ALL, "write");
+        write_register(MIN_MODULATION, 16'hFFFF);
+        expect_register(MIN_MODULATION, 16'h03FF, ALL, "write of bits above 9:0");
+        write_register(AGREE_TOLERANCE, 16'hBEEF);
+        expect_register(AGREE_TOLERANCE, 16'hBEEF, ALL, "write");
+        write_register(SAT_LEVEL, 16'hF155);
+        expect_register(SAT_LEVEL, 16'h0155, ALL, "write of bits above 9:0");
+        write_register(SAT_LEVEL, 16'h03FF);
+        expect_register(SAT_LEVEL, 16'h03FF, ALL, "write");
+        write_register(CHIP_ID, 16'h1234);
+        expect_register(CHIP_ID, 16'h51D0, ALL, "write to a read-only register");
+        write_register(STATUS, 16'hFFFF);
+        expect_register(STATUS, 16'h0000, ALL, "write to a read-only register");
+        write_register(7'h20, 16'hFFFF);
+        expect_register(7'h20, 16'h0000, ALL, "write to an unmapped address");
+        write_register(CONTROL, 16'h0000);
+        expect_register(CONTROL, 16'h0000, ALL, "CONTROL reads 0");
+
+        // Frames for other chips: hop decremented, parity corrected, nothing written
+        ring_pass_through(4'd3, 1'b0, MIN_MODULATION, 16'h00AA);
+        ring_pass_through(4'd1, 1'b0, AGREE_TOLERANCE, 16'h0001);
+        ring_pass_through(4'd15, 1'b1, CHIP_ID, 16'h0F0F);
+        ring_pass_through(4'd5, 1'b1, MIN_MODULATION, 16'h0000);
+        expect_register(MIN_MODULATION, 16'h03FF, ALL, "after frames for other chips");
+        expect_register(AGREE_TOLERANCE, 16'hBEEF, ALL, "after frames for other chips");
+
+        // Bad parity: not taken, sent on with bad parity
+        u_ring.access(4'd0, 1'b0, MIN_MODULATION, 16'h0155, 1'b1, 1'b1, returned);
+        expected = u_ring.frame(4'd15, 1'b0, MIN_MODULATION, 16'h0155);
+        expected[29] = !expected[29];
+        if (returned !== expected)
+            fail($sformatf("write with bad parity returned %s, expected %s",
+                           u_ring.describe(returned), u_ring.describe(expected)));
+        u_ring.access(4'd0, 1'b1, CHIP_ID, 16'h0000, 1'b1, 1'b1, returned);
+        if (!(^returned[29:1]) || returned[0] !== 1'b1 || returned[30] !== 1'b1 || returned[4:1] !== 4'd15)
+            fail($sformatf("read with bad parity returned %s, which is not a frame with bad parity",
+                           u_ring.describe(returned)));
+        expect_register(MIN_MODULATION, 16'h03FF, ALL, "write with bad parity");
+
+        // No stop bit: not taken
+        u_ring.access(4'd0, 1'b0, MIN_MODULATION, 16'h00F0, 1'b0, 1'b0, returned);
+        expected = u_ring.frame(4'd15, 1'b0, MIN_MODULATION, 16'h00F0);
+        expected[30] = 1'b0;
+        if (returned !== expected)
+            fail($sformatf("write without stop bit returned %s, expected %s",
+                           u_ring.describe(returned), u_ring.describe(expected)));
+        expect_register(MIN_MODULATION, 16'h03FF, ALL, "write without stop bit");
+
+        // Two frames with one idle bit between them
+        u_ring.send(u_ring.frame(4'd0, 1'b0, MIN_MODULATION, 16'h0011), 1'b1);
+        first_start = u_ring.last_start;
+        u_ring.send(u_ring.frame(4'd0, 1'b0, AGREE_TOLERANCE, 16'h0022), 1'b1);
+        second_start = u_ring.last_start;
+        if (second_start != first_start + 32)
+            fail("frames were not sent with one idle bit between them");
+        u_ring.returned_frame(first_start, returned);
+        if (returned !== u_ring.frame(4'd15, 1'b0, MIN_MODULATION, 16'h0011))
+            fail($sformatf("first of two close frames returned %s", u_ring.describe(returned)));
+        u_ring.returned_frame(second_start, returned);
+        if (returned !== u_ring.frame(4'd15, 1'b0, AGREE_TOLERANCE, 16'h0022))
+            fail($sformatf("second of two close frames returned %s", u_ring.describe(returned)));
+        expect_register(MIN_MODULATION, 16'h0011, ALL, "first of two close frames");
+        expect_register(AGREE_TOLERANCE, 16'h0022, ALL, "second of two close frames");
+
+        // rst_n in a frame for another chip: ring_out idle during reset, the
+        // frame leaves without its stop bit and the rest of it is ignored
+        fork
+            u_ring.send(u_ring.frame(4'd2, 1'b0, SAT_LEVEL, 16'h7FFF), 1'b1);
+            begin
+                while (ring_in !== 1'b1)
+                    #(1.0);
+                #(16 * 50.0);
+                pulse_reset(120.0, 1'b1);
+            end
+        join
+        u_ring.returned_frame(u_ring.last_start, returned);
+        if (returned[30] !== 1'b0)
+            fail($sformatf("frame cut by rst_n left whole: %s", u_ring.describe(returned)));
+
+        // A write to this chip cut by rst_n is not taken
+        fork
+            u_ring.send(u_ring.frame(4'd0, 1'b0, MIN_MODULATION, 16'h0123), 1'b1);
+            begin
+                while (ring_in !== 1'b1)
+                    #(1.0);
+                #(20 * 50.0);
+                pulse_reset(60.0, 1'b1);
+            end
+        join
+
+        // A frame inside the guard is ignored and sends nothing on
+        #(10 * 50.0);
+        u_ring.send(u_ring.frame(4'd0, 1'b0, MIN_MODULATION, 16'h00BB), 1'b0);
+        u_ring.out_bits_idle(u_ring.last_start, u_ring.last_start + 33, idle);
+        if (!idle)
+            fail("a frame inside the guard after reset was sent on");
+        expect_register(MIN_MODULATION, 16'd16, ALL, "writes cut by rst_n or inside the guard");
+        expect_register(SAT_LEVEL, 16'd1020, ALL, "reset value after rst_n");
+
+        // A frame one bit before the end of the guard is ignored, and one
+        // right after the guard that follows it is taken
+        #(1000.0);
+        pulse_reset(60.0, 1'b1);
+        #(1.0);
+        u_ring.send_from(u_ring.frame(4'd0, 1'b0, MIN_MODULATION, 16'h00CC), u_ring.guard_edge - 1, 1'b0);
+        u_ring.out_bits_idle(u_ring.last_start, u_ring.last_start + 33, idle);
+        if (!idle)
+            fail("a frame one bit inside the guard was sent on");
+        u_ring.access(4'd0, 1'b0, AGREE_TOLERANCE, 16'h00DD, 1'b0, 1'b1, returned);
+        if (returned !== u_ring.frame(4'd15, 1'b0, AGREE_TOLERANCE, 16'h00DD))
+            fail($sformatf("frame right after the guard returned %s", u_ring.describe(returned)));
+        expect_register(MIN_MODULATION, 16'd16, ALL, "frame one bit inside the guard");
+        expect_register(AGREE_TOLERANCE, 16'h00DD, ALL, "frame right after the guard");
+    endtask
+
+    // Run: reset_traffic
+    task automatic run_reset_traffic();
+        logic [15:0] value;
+
+        write_parameters(1);
+        #(1000.0);
+
+        // rst_n in mid-sequence, then a start at the first edge after reset
+        // and a ring frame right after the guard
+        start_after_frame(START_GAP);
+        fork
+            u_pixel.send_frames(1, 0, FRAMES);
+            begin
+                #(5.5 * 10420.0);
+                u_pixel.stop();
+                pulse_reset(100.0, 1'b1);
+            end
+        join
+        u_pixel.abort = 1'b0;
+        expect_window(EXACT, 0);
+        start_at(first_edge_after_reset(1'b1));
+        fork
+            u_pixel.send_frames(0, 0, FRAMES);
+            begin
+                write_register(MIN_MODULATION, 16'h01FF);
+                expect_register(MIN_MODULATION, 16'h01FF, ALL, "ring frame right after the guard");
+                write_parameters(1);
+            end
+        join
+
+        // RESTART in mid-sequence: that window is source 0, and the frames
+        // that follow are ignored up to the next start
+        expect_window(ZERO, 1);
+        start_after_frame(PASS_GAP);
+        fork
+            u_pixel.send_frames(1, 0, 7);
+            begin
+                #(5.5 * 10420.0);
+                command(RESTART);
+            end
+        join
+        expect_window(EXACT, 1);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(1, 0, FRAMES);
+
+        // rst_n in mid-window
+        #(4000.0);
+        if (u_receiver.pair_index == 0)
+            fail("no window in progress for rst_n in mid-window");
+        pulse_reset(100.0, 1'b1);
+
+        // A start on the second edge after rst_n rises is still in reset
+        start_at(first_edge_after_reset(1'b1) - 1);
+        expect_window(EXACT, 0);
+        start_at(first_edge_after_reset(1'b1) + 1);
+        u_pixel.send_frames(0, 0, FRAMES);
+        wait_windows(100.0, "windows after rst_n and RESTART");
+        expect_register(ERRORS, 16'h0000, ALL, "after rst_n");
+        read_register(WINDOW_COUNT, value);
+        if (value != 16'd1)
+            fail($sformatf("WINDOW_COUNT %0d after one window since rst_n", value));
+    endtask
+
+    // Run: reset_min
+    task automatic stop_and_reset(input real length);
+        stop_traffic();
+        assert_reset();
+        #(length);
+        release_reset(1'b0);
+    endtask
+
+    task automatic run_reset_min();
+        // Alone, at a random time in random traffic
+        resume_traffic();
+        u_receiver.ready_mode = READY_RANDOM;
+        fork
+            random_pixels();
+            random_ring();
+            begin
+                #(random_real(20000.0, 60000.0));
+                stop_and_reset(60.0);
+            end
+        join
+        u_receiver.ready_mode = READY_HIGH;
+        u_pixel.abort = 1'b0;
+        write_parameters(1);
+        #(1000.0);
+        expect_window(EXACT, 1);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(1, 0, FRAMES);
+        wait_windows(100.0, "window after the minimum rst_n");
+
+        // Together with a RESTART that is still crossing into the core
+        resume_traffic();
+        u_receiver.ready_mode = READY_RANDOM;
+        fork
+            random_pixels();
+            begin
+                #(random_real(10000.0, 40000.0));
+                u_ring.send(u_ring.frame(4'd0, 1'b0, CONTROL, RESTART), 1'b1);
+                #(random_real(0.0, 40.0));
+                stop_and_reset(60.0);
+            end
+        join
+        u_receiver.ready_mode = READY_HIGH;
+        u_pixel.abort = 1'b0;
+        write_parameters(2);
+        #(1000.0);
+        expect_window(EXACT, 2);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(2, 0, FRAMES);
+        wait_windows(100.0, "window after rst_n with a RESTART");
+        expect_register(ERRORS, 16'h0000, ALL & ~STRAY_FRAME, "after the minimum rst_n");
+    endtask
+
+    // Run: reset_crossing
+    // Each point opens a sequence P with one full frame and then a sequence
+    // Q, whose start makes the source-0 window of P flow while Q's first
+    // frame fills the pixel FIFO. rst_n or RESTART then falls in that frame,
+    // swept over core and pixel cycles.
+    task automatic wait_until(input real time_ns);
+        if (time_ns < $realtime)
+            fail("bench timing: a swept point lies in the past");
+        else
+            #(time_ns - $realtime);
+    endtask
+
+    task automatic crossing_point(input logic use_reset, input int k);
+        logic [15:0] value;
+        longint unsigned pairs_before;
+        int unsigned start_edge;
+        real frame_start;
+
+        pairs_before = u_receiver.total_pairs;
+        expect_window(ZERO, 0);
+        start_edge = u_pixel.fall_edge + START_GAP;
+        if (start_edge < first_edge_after_reset(1'b0))
+            start_edge = first_edge_after_reset(1'b0);
+        start_at(start_edge);
+        u_pixel.send_frame(k % 3, 0, PAIRS, -1, 0, -1);
+        if (use_reset || k == 0)
+            expect_no_pairs_since(pairs_before, "after rst_n and before the window of the open sequence");
+
+        if (!use_reset)
+            expect_window(ZERO, 0);
+        start_after_frame(START_GAP);
+        frame_start = $realtime;
+        fork
+            u_pixel.send_frame((k + 1) % 3, 0, PAIRS, -1, 0, -1);
+            begin
+                read_register(FRAME_ERROR_COUNT, value);
+                if (value != frame_errors)
+                    fail($sformatf("point %0d: FRAME_ERROR_COUNT %0d, expected %0d", k, value, frame_errors));
+                expect_register(ERRORS, 16'h0000, FRAME_ERROR | PIXEL_OVERFLOW, $sformatf("point %0d", k));
+                if (use_reset) begin
+                    wait_until(frame_start + 5000.0 + 3.3 * k);
+                    stop_and_reset(60.0);
+                    frame_errors = 16'd0;
+                end else begin
+                    wait_until(frame_start + 4500.0 + 50.0 * k);
+                    u_ring.send(u_ring.frame(4'd0, 1'b0, CONTROL, RESTART), 1'b1);
+                    #(1000.0);
+                    u_pixel.stop();
+                    #(1000.0);
+                    read_register(FRAME_ERROR_COUNT, frame_errors);
+                end
+            end
+        join
+        u_pixel.abort = 1'b0;
+        traffic_stop = 1'b0;
+    endtask
+
+    task automatic run_reset_crossing();
+        frame_errors = 16'd0;
+        for (int k = 0; k < 12; k++)
+            crossing_point(1'b1, k);
+        for (int k = 0; k < 12; k++)
+            crossing_point(1'b0, k);
+
+        write_parameters(1);
+        #(1000.0);
+        expect_window(EXACT, 1);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(1, 0, FRAMES);
+        wait_windows(100.0, "windows after the swept resets");
+        expect_register(ERRORS, 16'h0000, FRAME_ERROR | PIXEL_OVERFLOW, "after the swept resets");
+    endtask
+
+    // Watchdog
+    initial begin
+        wait (clocks_configured);
+        #(watchdog_ns);
+        fail($sformatf("watchdog: the run did not end within %0.0f us", watchdog_ns / 1000.0));
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish;
+    end
+
+    // Main
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("period_ns=%f", core_period))
+            core_period = 8.695;
+
+        random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
+        if (random_state == 0)
+            random_state = 1;
+        u_pixel.random_state = random_next() | 1;
+        u_receiver.random_state = random_next() | 1;
+        core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+        core_low = $floor(core_period * 1000.0 + 0.5) / 1000.0 - core_high;
+        core_period = core_high + core_low;
+        core_phase = $floor(random_real(0.3, core_period) * 1000.0) / 1000.0;
+        pix_phase = $floor(random_real(0.3, 10.0) * 1000.0) / 1000.0;
+        ring_phase = $floor(random_real(0.3, 50.0) * 1000.0) / 1000.0;
+
+        case (test_name)
+            "sustained", "ready_random", "frames", "lost_frame", "stale_words",
+            "params", "reset_traffic", "reset_min":
+                watchdog_ns = 2.0e6;
+            "restart", "reset_crossing":
+                watchdog_ns = 2.5e6;
+            default:
+                watchdog_ns = 1.0e6;
+        endcase
+        clocks_configured = 1'b1;
+        $display("run %s, seed %0d, core_clk %0.3f ns, phases core %0.3f pix %0.3f ring %0.3f ns",
+                 test_name, seed, core_period, core_phase, pix_phase, ring_phase);
+
+        load_cases();
+        power_up(test_name == "reset_min" ? 60.0 : 200.0);
+
+        if (error_count == 0) begin
+            case (test_name)
+                "sustained":      run_sustained();
+                "ready_random":   run_ready_random();
+                "frames":         run_frames();
+                "lost_frame":     run_lost_frame();
+                "stale_words":    run_stale_words();
+                "restart":        run_restart();
+                "bist":           run_bist();
+                "params":         run_params();
+                "ring":           run_ring();
+                "reset_traffic":  run_reset_traffic();
+                "reset_min":      run_reset_min();
+                "reset_crossing": run_reset_crossing();
+                default:          fail({"unknown run '", test_name, "'"});
+            endcase
+        end
+
+        // Nothing may follow the last window
+        #(3000.0);
+        if (u_receiver.pending() != 0 || u_receiver.pair_index != 0)
+            fail($sformatf("%0d windows owed and %0d pairs into a window at the end",
+                           u_receiver.pending(), u_receiver.pair_index));
+
+        error_count = error_count + u_ring.error_count + u_receiver.error_count;
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+        $finish;
+    end
+
+endmodule
