@@ -133,8 +133,9 @@ module result_window #(
     end
 
     // A decoded pair finds room because the sequencer stops its reads in time
-    assert property (@(posedge clock) write_valid |-> (free_entries != 8'd0))
-        else $error("result pair written into a full result buffer");
+    always_ff @(posedge clock)
+        if (write_valid)
+            assert (free_entries != 8'd0);
 
     // Peak occupancy of the result buffer from a pass start to its window's end
     assign occupancy = 8'(RESULT_DEPTH) - free_entries;
