@@ -99,6 +99,12 @@ module bank_port #(
         end
     end
 
+    // A read comes only in a read turn, and never for the address whose write
+    // is still to come, since the pipeline has no bypass
+    always_ff @(posedge clock)
+        if (access && !flush)
+            assert (read_turn && !(pending_valid && pending_address == access_address));
+
     // Write register
     assign write_load = ~read_turn & pending_valid;
 
