@@ -18,7 +18,6 @@ module laager_tb;
 
     // Gaps in pix_clk edges after the last fall of pix_fval
     localparam int START_GAP = 2;
-    localparam int PASS_GAP = 1098;
 
     // Registers
     localparam logic [6:0] CHIP_ID = 7'h00;
@@ -144,6 +143,11 @@ module laager_tb;
     logic traffic_stop = 1'b0;
     logic [15:0] frame_errors = 16'd0;
 
+    // The next sequence may start two edges before its first frame, which
+    // the decode pass delays to 1,100 edges after the last frame with two
+    // decode lanes and to 2,000 with one
+    int unsigned pass_gap = 1098;
+
     task automatic fail(input string message);
         error_count++;
         $display("BENCH FAIL %s: %s (at %0t)", test_name, message, $realtime);
@@ -231,9 +235,10 @@ module laager_tb;
         release_reset(quiet);
     endtask
 
-    // First pix_clk edge at which the pixel domain is out of reset
-    function automatic int unsigned first_edge_after_reset(input logic quiet);
-        return release_edge + (quiet ? 3 : 4);
+    // First pix_clk edge at which the pixel domain is out of reset, for a
+    // release at a quiet time: two synchronizer edges, then this one
+    function automatic int unsigned first_edge_after_reset();
+        return release_edge + 3;
     endfunction
 
     task automatic power_up(input real length);
@@ -244,6 +249,16 @@ module laager_tb;
         u_ring.armed = 1'b1;
         #(length - 1.0);
         release_reset(1'b1);
+    endtask
+
+    task automatic read_lanes();
+        logic [15:0] value;
+        u_ring.read_register(CONFIG, value);
+        case (value[3:0])
+            4'd1: pass_gap = 1998;
+            4'd2: pass_gap = 1098;
+            default: fail($sformatf("CONFIG 0x%04h gives %0d decode lanes", value, value[3:0]));
+        endcase
     endtask
 
     // Vectors
@@ -403,7 +418,7 @@ module laager_tb;
         #(1000.0);
         for (int k = 0; k < 3; k++) begin
             expect_window(EXACT, k);
-            start_after_frame(k == 0 ? START_GAP : PASS_GAP);
+            start_after_frame(k == 0 ? START_GAP : pass_gap);
             fork
                 u_pixel.send_frames(k, 0, FRAMES);
                 begin
@@ -478,7 +493,7 @@ module laager_tb;
         write_parameters(2);
         #(1000.0);
         expect_window(EXACT, 2);
-        start_at(first_edge_after_reset(1'b1));
+        start_at(first_edge_after_reset());
         u_pixel.send_frames(2, 0, FRAMES);
         wait_windows(500.0, "window after the overflow");
         expect_register(ERRORS, 16'h0000, ALL, "no error after reset");
@@ -500,7 +515,7 @@ module laager_tb;
 
         // Long frame
         expect_window(ZERO, 0);
-        start_after_frame(PASS_GAP);
+        start_after_frame(pass_gap);
         for (int j = 0; j < FRAMES; j++)
             u_pixel.send_frame(0, j, j == 20 ? PAIRS + 2 : PAIRS, -1, 0, -1);
         #(2000.0);
@@ -515,7 +530,7 @@ module laager_tb;
         // Legal frames: pix_lval glitches, lines, a start held for three
         // cycles and a start inside a frame
         expect_window(EXACT, 0);
-        u_pixel.sequence_start(u_pixel.fall_edge + PASS_GAP, 3);
+        u_pixel.sequence_start(u_pixel.fall_edge + pass_gap, 3);
         for (int j = 0; j < FRAMES; j++)
             u_pixel.send_frame(0, j, PAIRS, 1 + random_next() % (PAIRS - 2), j == 3 ? 128 : 0, j == 5 ? 500 : -1);
         wait_windows(100.0, "window of glitched frames");
@@ -548,10 +563,10 @@ module laager_tb;
         join
 
         expect_window(EXACT, 2);
-        if (u_pixel.fall_edge + START_GAP > good_fall + PASS_GAP)
+        if (u_pixel.fall_edge + START_GAP > good_fall + pass_gap)
             start_after_frame(START_GAP);
         else
-            start_at(good_fall + PASS_GAP);
+            start_at(good_fall + pass_gap);
         u_pixel.send_frames(2, 0, FRAMES);
         wait_windows(100.0, "windows around a lost frame and a dropped start");
 
@@ -572,7 +587,7 @@ module laager_tb;
 
         // Aborted sequence
         expect_window(ZERO, 1);
-        start_after_frame(PASS_GAP);
+        start_after_frame(pass_gap);
         fork
             u_pixel.send_frames(1, 0, 10);
             write_parameters(0);
@@ -585,7 +600,7 @@ module laager_tb;
         u_pixel.send_frames(0, 1, FRAMES - 1);
 
         expect_window(EXACT, 0);
-        start_after_frame(PASS_GAP);
+        start_after_frame(pass_gap);
         u_pixel.send_frames(0, 0, FRAMES);
         wait_windows(100.0, "windows over stale words");
 
@@ -730,7 +745,7 @@ module laager_tb;
         // Start right at the end of the pass takes the new settings, and a
         // write during the frames does not reach this window
         expect_window(EXACT, 3);
-        start_after_frame(PASS_GAP);
+        start_after_frame(pass_gap);
         fork
             u_pixel.send_frames(3, 0, FRAMES);
             begin
@@ -923,7 +938,7 @@ module laager_tb;
         join
         u_pixel.abort = 1'b0;
         expect_window(EXACT, 0);
-        start_at(first_edge_after_reset(1'b1));
+        start_at(first_edge_after_reset());
         fork
             u_pixel.send_frames(0, 0, FRAMES);
             begin
@@ -936,7 +951,7 @@ module laager_tb;
         // RESTART in mid-sequence: that window is source 0, and the frames
         // that follow are ignored up to the next start
         expect_window(ZERO, 1);
-        start_after_frame(PASS_GAP);
+        start_after_frame(pass_gap);
         fork
             u_pixel.send_frames(1, 0, 7);
             begin
@@ -955,9 +970,9 @@ module laager_tb;
         pulse_reset(100.0, 1'b1);
 
         // A start on the second edge after rst_n rises is still in reset
-        start_at(first_edge_after_reset(1'b1) - 1);
+        start_at(first_edge_after_reset() - 1);
         expect_window(EXACT, 0);
-        start_at(first_edge_after_reset(1'b1) + 1);
+        start_at(first_edge_after_reset() + 1);
         u_pixel.send_frames(0, 0, FRAMES);
         wait_windows(100.0, "windows after rst_n and RESTART");
         expect_register(ERRORS, 16'h0000, ALL, "after rst_n");
@@ -1022,7 +1037,8 @@ module laager_tb;
     // Each point opens a sequence P with one full frame and then a sequence
     // Q, whose start makes the source-0 window of P flow while Q's first
     // frame fills the pixel FIFO. rst_n or RESTART then falls in that frame,
-    // swept over core and pixel cycles.
+    // swept over core and pixel cycles. P starts eight edges after a reset,
+    // since the start on the first edge out of reset is reset_traffic's.
     task automatic wait_until(input real time_ns);
         if (time_ns < $realtime)
             fail("bench timing: a swept point lies in the past");
@@ -1039,8 +1055,8 @@ module laager_tb;
         pairs_before = u_receiver.total_pairs;
         expect_window(ZERO, 0);
         start_edge = u_pixel.fall_edge + START_GAP;
-        if (start_edge < first_edge_after_reset(1'b0))
-            start_edge = first_edge_after_reset(1'b0);
+        if (start_edge < release_edge + 8)
+            start_edge = release_edge + 8;
         start_at(start_edge);
         u_pixel.send_frame(k % 3, 0, PAIRS, -1, 0, -1);
         if (use_reset || k == 0)
@@ -1050,6 +1066,7 @@ module laager_tb;
             expect_window(ZERO, 0);
         start_after_frame(START_GAP);
         frame_start = $realtime;
+        pairs_before = u_receiver.total_pairs;
         fork
             u_pixel.send_frame((k + 1) % 3, 0, PAIRS, -1, 0, -1);
             begin
@@ -1059,6 +1076,8 @@ module laager_tb;
                 expect_register(ERRORS, 16'h0000, FRAME_ERROR | PIXEL_OVERFLOW, $sformatf("point %0d", k));
                 if (use_reset) begin
                     wait_until(frame_start + 5000.0 + 3.3 * k);
+                    if (u_receiver.total_pairs == pairs_before)
+                        fail($sformatf("point %0d: the window of the open sequence does not flow", k));
                     stop_and_reset(60.0);
                     frame_errors = 16'd0;
                 end else begin
@@ -1136,6 +1155,7 @@ module laager_tb;
 
         load_cases();
         power_up(test_name == "reset_min" ? 60.0 : 200.0);
+        read_lanes();
 
         if (error_count == 0) begin
             case (test_name)
