@@ -2,9 +2,9 @@
 // pairs, frame ends and sequence starts go to the core as entries of a
 // 16-entry asynchronous FIFO with Gray pointers. rst_n and a restart reset
 // both sides at once, each side leaves reset through its own synchronizer,
-// and the pixel side writes nothing until it has seen the core side out of
-// reset and then a sequence start. A frame end or sequence start that finds
-// the FIFO full waits for a free entry, while a pair is lost and counted.
+// and the pixel side writes nothing until it has seen a sequence start. A
+// frame end or sequence start that finds the FIFO full waits for a free
+// entry, while a pair is lost and counted.
 module pix_rx (
     input  logic       pix_clock,
     input  logic       core_clock,
@@ -40,6 +40,8 @@ module pix_rx (
     logic core_reset_n;
 
     // Restart is kept off the resets in scan test, where the tester drives them.
+    // Both sides start from empty pointers, so the pixel side may write while
+    // the core side is still leaving reset, and the entries wait in the FIFO.
     assign fifo_reset_n = rst_n & (test_mode | !restart);
 
     reset_sync u_pix_reset (
@@ -56,26 +58,9 @@ module pix_rx (
         .sync_reset_n (core_reset_n)
     );
 
-    // Core side out of reset
-    logic core_alive;
-    logic core_alive_seen;
-
-    always_ff @(posedge core_clock or negedge core_reset_n) begin
-        if (!core_reset_n)
-            core_alive <= 1'b0;
-        else
-            core_alive <= 1'b1;
-    end
-
-    synchronizer u_core_alive_sync (
-        .clock    (pix_clock),
-        .reset_n  (pix_reset_n),
-        .data_in  (core_alive),
-        .data_out (core_alive_seen)
-    );
-
     // Pixel port registers, running through reset so that the first edge
-    // after it compares pix_sstart with the edge before
+    // after it compares pix_sstart with the edge before. What they took at
+    // the edge that released the reset is not used.
     logic [9:0] d0_captured;
     logic [9:0] d1_captured;
     logic       fval_captured;
@@ -94,12 +79,21 @@ module pix_rx (
         sstart_previous <= sstart_captured;
     end
 
+    logic capture_valid;
+
+    always_ff @(posedge pix_clock or negedge pix_reset_n) begin
+        if (!pix_reset_n)
+            capture_valid <= 1'b0;
+        else
+            capture_valid <= 1'b1;
+    end
+
     // Events of the pixel port
     logic sequence_start;
     logic frame_end;
     logic pixel_pair;
 
-    assign sequence_start = sstart_captured & !sstart_previous & !fval_captured & core_alive_seen;
+    assign sequence_start = capture_valid & sstart_captured & !sstart_previous & !fval_captured;
     assign frame_end = fval_previous & !fval_captured;
     assign pixel_pair = fval_captured & lval_captured;
 

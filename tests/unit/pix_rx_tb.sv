@@ -1,6 +1,6 @@
 // Pixel receiver: sequences of short frames at random clock periods, a
-// restart or rst_n at a swept time in each round, a sequence start soon after
-// the reset ends, and a stalled core that overflows the FIFO
+// restart or rst_n at a swept time, a sequence start in the first cycles
+// after a reset and one during it, and a stalled core that overflows the FIFO
 `timescale 1ns/1ps
 
 module pix_rx_tb;
@@ -86,8 +86,6 @@ module pix_rx_tb;
 
     entry_t      expected [$];
     bit          armed = 1'b0;
-    bit          group_optional = 1'b0;
-    int unsigned group_received = 0;
     bit          losses_allowed = 1'b0;
     int unsigned skipped = 0;
     int unsigned overflows = 0;
@@ -122,7 +120,6 @@ module pix_rx_tb;
             end else begin
                 void'(expected.pop_front());
                 checked++;
-                group_received++;
             end
         end
 
@@ -159,11 +156,16 @@ module pix_rx_tb;
         end
     endtask
 
+    // A start taken at an edge where the pixel side is still in reset is ignored
     task automatic sequence_start(int hold);
         pixel_cycle();
         pix_sstart = 1'b1;
-        armed = 1'b1;
-        expected.push_back({2'd2, 20'd0});
+        if (dut.pix_reset_n) begin
+            armed = 1'b1;
+            expected.push_back({2'd2, 20'd0});
+        end else begin
+            starts_in_reset++;
+        end
         repeat (hold - 1) begin
             pixel_cycle();
         end
@@ -223,8 +225,8 @@ module pix_rx_tb;
     // Run
     int unsigned restarts = 0;
     int unsigned resets = 0;
-    int unsigned early_seen = 0;
-    int unsigned early_ignored = 0;
+    int unsigned early_starts = 0;
+    int unsigned starts_in_reset = 0;
 
     initial begin
         #100;
@@ -235,14 +237,14 @@ module pix_rx_tb;
             int  wait_cycles;
             real cut;
 
-            // A start soon after the reset may be seen or ignored, never half taken
-            wait_cycles = (round % 3 == 1) ? int'(next_random() % 8) : 14;
+            // Every third start comes in the first pixel cycles after the reset
+            wait_cycles = (round % 3 == 1) ? int'(next_random() % 4) : 14;
+            if (wait_cycles < 4)
+                early_starts++;
             idle(wait_cycles);
-            group_optional = wait_cycles < 10;
-            group_received = 0;
             sequence_start(1 + int'(next_random() % 3));
 
-            if (round % 2 == 1) begin
+            if (round % 4 == 3) begin
                 // Reset in mid-traffic at a swept time, the sensor going on through it
                 cut = 20.0 + real'(round) * 7.3 + real'(next_random() % 1000) / 1000.0;
                 fork
@@ -260,19 +262,44 @@ module pix_rx_tb;
                     end
                 join
                 traffic_stop = 1'b0;
+            end else if (round % 4 == 1) begin
+                // A start while the restart is on is ignored, and so are the frames after it
+                cut = 20.0 + real'(round) * 7.3 + real'(next_random() % 1000) / 1000.0;
+                fork
+                    sequence_of_frames(3);
+                    begin
+                        #(cut);
+                        traffic_stop = 1'b1;
+                    end
+                join
+                traffic_stop = 1'b0;
+                idle(2);
+                fork
+                    core_restart();
+                    begin
+                        repeat (3) @(posedge core_clock);
+                        pixel_cycle();
+                        pix_sstart = 1'b1;
+                        idle(3);
+                    end
+                join
+                restarts++;
+                armed = 1'b0;
+                frame(12);
+                idle(30);
+                if (expected.size() != 0) begin
+                    $display("ERROR: round %0d, %0d entries expected after an ignored start", round, expected.size());
+                    errors++;
+                    expected.delete();
+                end
             end else begin
                 sequence_of_frames(3);
                 idle(40);
-                if (group_optional && group_received == 0) begin
-                    early_ignored++;
-                    expected.delete();
-                end else if (expected.size() != 0) begin
+                if (expected.size() != 0) begin
                     $display("ERROR: round %0d ended with %0d entries missing", round, expected.size());
                     errors++;
                     expected.delete();
                 end
-                if (group_optional && group_received != 0)
-                    early_seen++;
                 core_restart();
                 restarts++;
             end
@@ -302,7 +329,8 @@ module pix_rx_tb;
 
         $display("pix_rx_tb: %0d entries checked, %0d restarts, %0d resets, %0d lost and reported",
                  checked, restarts, resets, overflows);
-        $display("pix_rx_tb: starts soon after a reset, %0d seen and %0d ignored", early_seen, early_ignored);
+        $display("pix_rx_tb: %0d starts within four pixel cycles after a reset, %0d of them still in reset",
+                 early_starts, starts_in_reset);
         if (errors == 0)
             $display("PASS pix_rx_tb");
         else
