@@ -227,22 +227,20 @@ module regs #(
     logic         status_acknowledge;
     logic         status_acknowledge_seen;
 
-    assign status_live = '{
-        status: {status_windows_owed,
-                 status_bist_aborted,
-                 status_bist_pass,
-                 status_bist_done,
-                 status_bist_running,
-                 status_pass_active,
-                 status_sequence_active},
-        errors: errors,
-        frame_error_count: frame_error_count,
-        drop_count: drop_count,
-        window_count: window_count,
-        bist_fail: bist_fail,
-        pass_cycles: pass_cycles,
-        result_peak: result_peak
-    };
+    assign status_live.status = {status_windows_owed,
+                                 status_bist_aborted,
+                                 status_bist_pass,
+                                 status_bist_done,
+                                 status_bist_running,
+                                 status_pass_active,
+                                 status_sequence_active};
+    assign status_live.errors = errors;
+    assign status_live.frame_error_count = frame_error_count;
+    assign status_live.drop_count = drop_count;
+    assign status_live.window_count = window_count;
+    assign status_live.bist_fail = bist_fail;
+    assign status_live.pass_cycles = pass_cycles;
+    assign status_live.result_peak = result_peak;
 
     synchronizer u_status_acknowledge_sync (
         .clock    (core_clock),
