@@ -1,0 +1,25 @@
+# Flow constraints: function with test_mode and scan_en free, so that
+# placement, tree and hold repair also see the scan and test clock paths.
+# Sign-off times the two modes with their own files.
+
+source constraints/laager_func.sdc
+
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
+# Test inputs, a quarter of the core period
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 2.17 [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en}]
+
+# With test_mode free, core_clk also reaches the pixel-side and ring-side
+# registers through the clock muxes. Ports timed against pix_clk, res_clk or
+# ring_clk meet core_clk only in test mode, where the shift constraints time
+# them against core_clk.
+set_false_path -from $pixel_inputs -to [get_clocks core_clk]
+# Same for the ring input
+set_false_path -from [get_ports ring_in] -to [get_clocks core_clk]
+# Same for the ring output
+set_false_path -from [get_clocks core_clk] -to [get_ports ring_out]
+# Same for the result outputs, which also carry the scan outputs
+set_false_path -from [get_clocks core_clk] -to [get_clocks res_clk]

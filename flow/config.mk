@@ -1,0 +1,99 @@
+# ORFS settings for laager_chip on IHP SG13G2
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = laager_chip
+export DESIGN_NICKNAME = laager
+
+# Runs repeat exactly only with a fixed thread count
+override NUM_CORES = 8
+export NUM_CORES
+export OR_SEED = 1
+
+export OPENROAD_EXE = $(shell command -v openroad)
+export OPENSTA_EXE  = $(shell command -v sta)
+export YOSYS_EXE    = $(shell command -v yosys)
+
+#-------------------------------------------------------------------------------
+# Sources and libraries
+
+export VERILOG_FILES      = $(LAAGER_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = constraints/laager_flow.sdc
+
+# Kept for the stages after the tree, where SDC_FILE is no longer set
+export LAAGER_SDC = constraints/laager_flow.sdc
+
+export SRAM_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SRAM_MACRO).gds
+
+# The SRAM views are run-time copies, see Makefile.flow
+export CORNERS = slow fast
+export SLOW_LIB_FILES = \
+    $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $(LAAGER_VIEWS)/$(SRAM_MACRO)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = \
+    $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $(LAAGER_VIEWS)/$(SRAM_MACRO)_fast_1p32V_m55C.lib
+
+# Synthesis maps against the corner that setup closes at
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ABC would otherwise use input pads as buffers
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+#-------------------------------------------------------------------------------
+# Synthesis
+
+# The area script gives faster logic on this kit than the delay script
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+#-------------------------------------------------------------------------------
+# Floorplan
+
+export PRE_FLOORPLAN_TCL   = flow/floorplan.tcl
+export FOOTPRINT_TCL       = flow/pad_ring.tcl
+export MAKE_TRACKS         = flow/make_tracks.tcl
+export FASTROUTE_TCL       = flow/fastroute.tcl
+export POST_FLOORPLAN_TCL  = flow/scan.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export PDN_TCL             = flow/pdn.tcl
+export POST_PDN_TCL        = flow/pdn_finish.tcl
+
+# Synthesis buffers are removed before placement and counted without
+export REMOVE_ABC_BUFFERS = 1
+
+# The pads are the port buffers
+export DONT_BUFFER_PORTS = 1
+
+# Core ring between the core and the pad ring
+export CORE_RING_OFFSET  = 10
+export CORE_RING_WIDTH   = 10
+export CORE_RING_SPACING = 5
+
+export MACRO_HALO = 10
+
+#-------------------------------------------------------------------------------
+# Placement
+
+export PLACE_DENSITY_LB_ADDON = 0.2
+
+# Scan muxes add about 0.18 ns to every path at the slow corner
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+export PLACE_SETUP_MARGIN    = 0.1
+
+#-------------------------------------------------------------------------------
+# Routing and fill
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Decap cells are left out of the fill
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
