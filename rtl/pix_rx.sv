@@ -35,14 +35,22 @@ module pix_rx (
     localparam logic [1:0] KIND_SEQUENCE_START = 2'd2;
 
     // Resets of both sides
+    logic restart_registered;
     logic fifo_reset_n;
     logic pix_reset_n;
     logic core_reset_n;
 
+    // Restart is registered so that no glitch of the logic ahead of it can
+    // reach the asynchronous resets. It needs no reset, since rst_n holds
+    // both sides in reset while the register settles.
+    always_ff @(posedge core_clock) begin
+        restart_registered <= restart;
+    end
+
     // Restart is kept off the resets in scan test, where the tester drives them.
     // Both sides start from empty pointers, so the pixel side may write while
     // the core side is still leaving reset, and the entries wait in the FIFO.
-    assign fifo_reset_n = rst_n & (test_mode | !restart);
+    assign fifo_reset_n = rst_n & (test_mode | !restart_registered);
 
     reset_sync u_pix_reset (
         .clock        (pix_clock),

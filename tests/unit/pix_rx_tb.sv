@@ -123,8 +123,9 @@ module pix_rx_tb;
             end
         end
 
-        #0.2;
-        entry_ready = int'(next_random() % 100) < ready_percent;
+        // The core takes no entries while it holds restart
+        #0.3;
+        entry_ready = !restart && int'(next_random() % 100) < ready_percent;
     end
 
     // Markers carry no pixel data
