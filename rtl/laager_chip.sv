@@ -1,4 +1,4 @@
-// Laager-SLD: the pad ring around the core. In scan test the sixteen scan
+// Pad ring of Laager-SLD around its core. In scan test the sixteen scan
 // inputs come from pix_d0[7:0] and pix_d1[7:0], res_d0[15:0] carry the scan
 // outputs and the other result outputs are held at 0.
 module laager_chip (

@@ -1,5 +1,5 @@
 // Register file of the ring. Writes land in ring-side registers and cross to
-// a core-side shadow through a request and acknowledge toggle; the ring side
+// a core-side shadow through a request and acknowledge toggle. The ring side
 // refuses a write while the one before is crossing and flags RING_OVERRUN.
 // Errors and counters are kept on the core side from one-cycle event pulses,
 // and a second toggle loop copies a snapshot of status, errors and counters

@@ -167,7 +167,7 @@ module ring_if (
             out_bit = line_middle;
     end
 
-    // Hop decrement, least significant bit first
+    // Borrow of the hop decrement, bits changed so far, and the third register
     always_ff @(posedge ring_clock or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             borrow <= 1'b1;
