@@ -1,8 +1,8 @@
 // The result buffer is an asynchronous FIFO of result pairs from the core
 // clock to the pixel clock, with Gray pointers of even modulus so that any
-// even DEPTH works. Each entry has its own clock gate, opened by its write enable.
-// free_entries is registered and counted against the synchronized read
-// pointer, so it may under-report for a few cycles but never over-reports.
+// even DEPTH works. Each entry has its own clock gate, opened by its write
+// enable. free_entries is registered and counted against the synchronized
+// read pointer, so it may under-report for a few cycles but never over-reports.
 module res_fifo #(
     parameter int DEPTH = 160
 ) (
