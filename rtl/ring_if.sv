@@ -81,7 +81,13 @@ module ring_if (
     logic        read_flag;
     logic        parity_sum;
     logic        frame_good;
+    logic        line_hop;
+    logic        line_address;
+    logic        line_data;
 
+    assign line_hop = in_frame & (line_position >= POSITION_HOP_FIRST) & (line_position <= POSITION_HOP_LAST);
+    assign line_address = in_frame & (line_position >= POSITION_ADDRESS_FIRST) & (line_position <= POSITION_ADDRESS_LAST);
+    assign line_data = in_frame & (line_position >= POSITION_DATA_FIRST) & (line_position <= POSITION_DATA_LAST);
     assign frame_good = (line_position == POSITION_STOP) & line_in & !parity_sum;
 
     always_ff @(posedge ring_clock or negedge ring_rst_n) begin
@@ -93,16 +99,16 @@ module ring_if (
             parity_sum <= 1'b0;
             register_write <= 1'b0;
         end else begin
-            if (in_frame && line_position >= POSITION_HOP_FIRST && line_position <= POSITION_HOP_LAST)
+            if (line_hop)
                 hop <= {line_in, hop[3:1]};
 
             if (in_frame && line_position == POSITION_READ)
                 read_flag <= line_in;
 
-            if (in_frame && line_position >= POSITION_ADDRESS_FIRST && line_position <= POSITION_ADDRESS_LAST)
+            if (line_address)
                 register_address <= {line_in, register_address[6:1]};
 
-            if (in_frame && line_position >= POSITION_DATA_FIRST && line_position <= POSITION_DATA_LAST)
+            if (line_data)
                 register_write_data <= {line_in, register_write_data[15:1]};
 
             // Even parity over hop, read, address, data and the parity bit itself
