@@ -57,14 +57,25 @@ foreach {bank orientation y} $rows {
 }
 
 # Halos as hard placement blockages
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 foreach inst $srams {
     set box [$inst getBBox]
-    set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
-    set blockage [odb::dbBlockage_create $block \
+    odb::dbBlockage_create $block \
         [expr {max([$box xMin] - $halo, [$core xMin])}] \
         [expr {max([$box yMin] - $halo, [$core yMin])}] \
         [expr {min([$box xMax] + $halo, [$core xMax])}] \
-        [expr {min([$box yMax] + $halo, [$core yMax])}]]
+        [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+
+# The spine beside each SRAM row carries the clock trunk and the buses
+# between the central band and the channels. A soft blockage keeps logic out
+# of it and leaves room for repair buffers.
+foreach {bank orientation y} $rows {
+    set bottom [ord::microns_to_dbu $y]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {[ord::microns_to_dbu [expr {$west + $sram_width}]] + $halo}] $bottom \
+        [expr {[ord::microns_to_dbu $east] - $halo}] [expr {$bottom + [$master getHeight]}]]
+    $blockage setSoft
 }
 
 check_macros
