@@ -585,6 +585,7 @@ module laager_core #(
     res_fifo #(.DEPTH(RESULT_DEPTH)) u_res_fifo (
         .core_clock   (core_clk),
         .core_rst_n   (core_rst_n),
+        .test_enable  (test_enable),
         .write_valid  (write_valid),
         .write_data   (write_data),
         .free_entries (free_entries),

@@ -8,6 +8,7 @@ module res_fifo #(
 ) (
     input  logic        core_clock,
     input  logic        core_rst_n,
+    input  logic        test_enable,
     input  logic        write_valid,
     input  logic [35:0] write_data,
     output logic [7:0]  free_entries,
@@ -76,12 +77,10 @@ module res_fifo #(
         logic        entry_clock;
         logic [35:0] word;
 
-        // The interface of this block has no test enable, so the gates are
-        // opened only by writes.
         clock_gate u_clock_gate (
             .clock       (core_clock),
             .enable      (write_enable & (write_index == INDEX_WIDTH'(entry))),
-            .test_enable (1'b0),
+            .test_enable (test_enable),
             .gated_clock (entry_clock)
         );
 

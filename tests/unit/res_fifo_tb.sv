@@ -23,6 +23,7 @@ module res_fifo_tb;
     ) dut (
         .core_clock   (core_clock),
         .core_rst_n   (core_rst_n),
+        .test_enable  (1'b0),
         .write_valid  (write_valid),
         .write_data   (write_data),
         .free_entries (free_entries),
