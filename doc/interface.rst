@@ -198,7 +198,8 @@ It is made without reading the banks, so it never waits for a decode pass.
 
 Up to 255 windows can be owed at once, for example while the receiver holds
 ``res_ready`` low and starts keep coming. A start beyond that sets
-``ERRORS.WINDOW_OVERFLOW`` and gives no window.
+``ERRORS.WINDOW_OVERFLOW`` and gives no window. Its frames are then ignored
+as stray frames, and a sequence that was in progress becomes bad.
 
 Pixel state and decode
 ----------------------
@@ -344,7 +345,9 @@ late. When ``res_ready`` is low at a ``res_clk`` edge ``e``, at most N = 4
 pairs are transferred at the edges after ``e`` until ``res_ready`` is seen high
 again. The receiver must therefore drop ``res_ready`` while it still has room
 for four pairs. After ``res_ready`` rises, the first pair can follow up to
-four edges later.
+five edges later. These figures hold while the output pad, the board and the
+input pad together delay ``res_ready`` by less than one ``pix_clk`` period
+beyond the clock's own delay to the result registers.
 
 Register ring
 -------------
@@ -454,8 +457,8 @@ Registers
      - ``BIST_FAIL``
      - read
      - 0
-     - bits 7:0, one per bank (A0, A1, A2, A3, B0, B1, B2, B3), set on a
-       miscompare in the last BIST run
+     - bits 7:0, one per bank, bit 0 for A0 up to bit 3 for A3 and bit 4
+       for B0 up to bit 7 for B3, set on a miscompare in the last BIST run
    * - 0x0E
      - ``PASS_CYCLES``
      - read
@@ -546,7 +549,8 @@ two-stage synchronizer, two edges of its clock after ``rst_n`` rises. The SRAM
 contents are kept. ``rst_n`` must stay low for at least 60 ns, and every clock
 that runs must keep running. After ``rst_n``:
 
-- the pixel port ignores input until the next sequence start;
+- the pixel port ignores input until the next sequence start, which it can
+  take from the third rising edge of ``pix_clk`` after ``rst_n`` rises;
 - ``res_valid`` is 0 during reset, and the first window comes from the first
   start seen;
 - ``ring_out`` is 0 during reset and ``ring_in`` is ignored until 32
@@ -621,6 +625,13 @@ Where requests meet
    * - ``RESTART`` and a sequence start in the same cycle
      - the order is free: the start is either seen before the restart, and its
        window has source 0, or after it, and it is accepted
+   * - ``RESTART`` and ``BIST_START`` in one ``CONTROL`` write
+     - the restart acts first, then BIST starts
+   * - an error event in the cycle of ``CLEAR_ERRORS``
+     - the event is kept
+   * - ring read with bad parity
+     - the data is inserted and the parity stays bad, so the master rejects
+       the frame
    * - ``rst_n`` during a ring frame
      - the frame is not taken, and what was sent on lacks its stop bit
    * - ring read of a register while the core updates it
