@@ -56,6 +56,7 @@ module laager_tb;
     localparam logic [15:0] STRAY_FRAME = 16'h0004;
     localparam logic [15:0] BIST_REFUSED = 16'h0008;
     localparam logic [15:0] WINDOW_OVERFLOW = 16'h0010;
+    localparam logic [15:0] RING_OVERRUN = 16'h0020;
     localparam logic [15:0] PIXEL_OVERFLOW = 16'h0040;
 
     localparam logic [15:0] ALL = 16'hFFFF;
@@ -166,11 +167,14 @@ module laager_tb;
     endfunction
 
     // Clocks
+    // Stopping core_clk keeps its edge grid, so the edge distances hold
+    logic core_clock_stopped = 1'b0;
+
     initial begin
         wait (clocks_configured);
         #(core_phase);
         forever begin
-            core_clk = 1'b1;
+            core_clk = !core_clock_stopped;
             #(core_high);
             core_clk = 1'b0;
             #(core_low);
@@ -536,6 +540,23 @@ module laager_tb;
         wait_windows(100.0, "window of glitched frames");
         expect_register(ERRORS, 16'h0000, ALL, "legal frames");
         expect_register(FRAME_ERROR_COUNT, 16'd0, ALL, "legal frames");
+
+        // core_clk stopped in mid-frame: the pixel FIFO overflows
+        expect_window(ZERO, 0);
+        start_after_frame(pass_gap);
+        fork
+            u_pixel.send_frames(0, 0, FRAMES);
+            begin
+                #(10.5 * 10420.0);
+                core_clock_stopped = 1'b1;
+                #(600.0);
+                core_clock_stopped = 1'b0;
+            end
+        join
+        #(2000.0);
+        expect_register(ERRORS, FRAME_ERROR | PIXEL_OVERFLOW, ALL, "pixel FIFO overflow");
+        expect_register(FRAME_ERROR_COUNT, 16'd1, ALL, "pixel FIFO overflow");
+        wait_windows(100.0, "window of a sequence with an overflow");
     endtask
 
     // Run: lost_frame
@@ -695,10 +716,14 @@ module laager_tb;
                         "BIST with pixel traffic");
         expect_register(ERRORS, 16'h0000, ALL & ~STRAY_FRAME, "BIST_START while BIST runs");
 
-        // BIST_ABORT
+        // BIST_ABORT early and late in the run
         command(BIST_START);
         command(BIST_ABORT);
         expect_register(STATUS, BIST_ABORTED, BIST_RUNNING | BIST_PASS | BIST_ABORTED, "BIST_ABORT");
+        command(BIST_START);
+        #(30000.0);
+        command(BIST_ABORT);
+        expect_register(STATUS, BIST_ABORTED, BIST_RUNNING | BIST_PASS | BIST_ABORTED, "late BIST_ABORT");
 
         // BIST_START during a sequence and during its decode pass
         expect_window(EXACT, 0);
@@ -866,6 +891,16 @@ module laager_tb;
             fail($sformatf("second of two close frames returned %s", u_ring.describe(returned)));
         expect_register(MIN_MODULATION, 16'h0011, ALL, "first of two close frames");
         expect_register(AGREE_TOLERANCE, 16'h0022, ALL, "second of two close frames");
+
+        // A write while the one before is still crossing, with core_clk stopped
+        core_clock_stopped = 1'b1;
+        write_register(MIN_MODULATION, 16'h0055);
+        write_register(AGREE_TOLERANCE, 16'h0066);
+        core_clock_stopped = 1'b0;
+        #(2000.0);
+        expect_register(ERRORS, RING_OVERRUN, ALL, "write during a crossing");
+        expect_register(MIN_MODULATION, 16'h0055, ALL, "write before the overrun");
+        expect_register(AGREE_TOLERANCE, 16'h0022, ALL, "write that overran");
 
         // rst_n in a frame for another chip: ring_out idle during reset, the
         // frame leaves without its stop bit and the rest of it is ignored
@@ -1181,6 +1216,8 @@ module laager_tb;
             fail($sformatf("%0d windows owed and %0d pairs into a window at the end",
                            u_receiver.pending(), u_receiver.pair_index));
 
+        $display("%0d windows checked, at most %0d pairs after res_ready was seen low",
+                 u_receiver.windows_done, u_receiver.most_pairs_after_low);
         error_count = error_count + u_ring.error_count + u_receiver.error_count;
         if (error_count == 0)
             $display("BENCH PASS");

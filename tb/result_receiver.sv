@@ -47,6 +47,7 @@ module result_receiver
 
     logic low_stretch;
     int unsigned pairs_after_low;
+    int unsigned most_pairs_after_low;
 
     initial begin
         res_ready = 1'b1;
@@ -69,6 +70,7 @@ module result_receiver
         armed = 1'b0;
         low_stretch = 1'b0;
         pairs_after_low = 0;
+        most_pairs_after_low = 0;
     end
 
     task automatic fail(input string message);
@@ -205,6 +207,8 @@ module result_receiver
         if (!res_ready) begin
             if (low_stretch && transfer) begin
                 pairs_after_low++;
+                if (pairs_after_low > most_pairs_after_low)
+                    most_pairs_after_low = pairs_after_low;
                 assert (pairs_after_low <= LATENCY)
                 else fail($sformatf("%0d pairs after res_ready was seen low", pairs_after_low));
             end
