@@ -1129,12 +1129,36 @@ module laager_tb;
         traffic_stop = 1'b0;
     endtask
 
+    // RESTART and a sequence start meet: the start is seen before the
+    // restart (source-0 window) or after it (accepted, and made source 0 by
+    // the next restart or start), so each point gives exactly one window
+    task automatic restart_meets_start(input int offset);
+        int unsigned frame_start;
+        real stop_time;
+
+        expect_window(ZERO, 0);
+        frame_start = u_ring.last_start;
+        fork
+            u_ring.send(u_ring.frame(4'd0, 1'b0, CONTROL, RESTART), 1'b1);
+            begin
+                while (u_ring.last_start == frame_start)
+                    #(1.0);
+                stop_time = $realtime - 5.0 + 31.0 * 50.0;
+                wait_until(stop_time + 10.0 * offset - 10.0);
+                start_at(0);
+            end
+        join
+        #(3000.0);
+    endtask
+
     task automatic run_reset_crossing();
         frame_errors = 16'd0;
         for (int k = 0; k < 12; k++)
             crossing_point(1'b1, k);
         for (int k = 0; k < 12; k++)
             crossing_point(1'b0, k);
+        for (int offset = -3; offset <= 9; offset++)
+            restart_meets_start(offset);
 
         write_parameters(1);
         #(1000.0);
