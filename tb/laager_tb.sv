@@ -744,6 +744,27 @@ module laager_tb;
         expect_register(ERRORS, BIST_REFUSED, ALL, "BIST_START during a decode pass");
         expect_register(STATUS, BIST_ABORTED, BIST_RUNNING | BIST_ABORTED, "BIST_START during a decode pass");
         wait_windows(100.0, "window after BIST");
+        command(CLEAR_ERRORS);
+
+        // RESTART and BIST_START in one write during a sequence: the restart
+        // acts first, so BIST runs, and the frames after it are ignored
+        expect_window(ZERO, 0);
+        start_after_frame(pass_gap);
+        fork
+            u_pixel.send_frames(0, 0, 3);
+            begin
+                #(15000.0);
+                started = $realtime;
+                command(RESTART | BIST_START);
+                expect_register(STATUS, BIST_RUNNING, SEQUENCE_ACTIVE | BIST_RUNNING | BIST_ABORTED,
+                                "RESTART with BIST_START");
+            end
+        join
+        wait_bist(started, "BIST after a restart in the same write");
+        expect_register(STATUS, BIST_DONE | BIST_PASS, BIST_RUNNING | BIST_DONE | BIST_PASS | BIST_ABORTED,
+                        "BIST after a restart in the same write");
+        expect_register(ERRORS, 16'h0000, ALL & ~STRAY_FRAME, "RESTART with BIST_START");
+        wait_windows(100.0, "window of the sequence cut by RESTART with BIST_START");
     endtask
 
     // Run: params
@@ -862,9 +883,11 @@ module laager_tb;
             fail($sformatf("write with bad parity returned %s, expected %s",
                            u_ring.describe(returned), u_ring.describe(expected)));
         u_ring.access(4'd0, 1'b1, CHIP_ID, 16'h0000, 1'b1, 1'b1, returned);
-        if (!(^returned[29:1]) || returned[0] !== 1'b1 || returned[30] !== 1'b1 || returned[4:1] !== 4'd15)
-            fail($sformatf("read with bad parity returned %s, which is not a frame with bad parity",
-                           u_ring.describe(returned)));
+        expected = u_ring.frame(4'd15, 1'b1, CHIP_ID, 16'h51D0);
+        expected[29] = !expected[29];
+        if (returned !== expected)
+            fail($sformatf("read with bad parity returned %s, expected %s",
+                           u_ring.describe(returned), u_ring.describe(expected)));
         expect_register(MIN_MODULATION, 16'h03FF, ALL, "write with bad parity");
 
         // No stop bit: not taken
