@@ -1182,6 +1182,12 @@ module laager_tb;
             crossing_point(1'b0, k);
         for (int offset = -3; offset <= 9; offset++)
             restart_meets_start(offset);
+        command(RESTART);
+        wait_until($realtime + 200000.0);
+        if (u_receiver.pending() != 0 || u_receiver.pair_index != 0) begin
+            fail($sformatf("%0d of 13 sequence starts around a RESTART gave no window", u_receiver.pending()));
+            u_receiver.clear();
+        end
 
         write_parameters(1);
         #(1000.0);
