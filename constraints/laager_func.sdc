@@ -35,8 +35,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Board
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {pix_clk ring_clk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

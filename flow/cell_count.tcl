@@ -14,7 +14,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         sg13g2_tie*    { set kind tie }
         sg13g2_sdf*    -
         sg13g2_df*     { set kind flip-flop }
-        sg13g2_dl*     { set kind latch }
+        sg13g2_dlh*    -
+        sg13g2_dll*    { set kind latch }
         sg13g2_*lgcp_* { set kind clock_gate }
         default        { set kind logic }
     }

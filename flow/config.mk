@@ -50,19 +50,22 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 
 # The area script gives faster logic on this kit than the delay script
 export ABC_AREA = 1
+
+# core_clk, which the flow SDC sets only through laager_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 #-------------------------------------------------------------------------------
 # Floorplan
 
-export PRE_FLOORPLAN_TCL   = flow/floorplan.tcl
-export FOOTPRINT_TCL       = flow/pad_ring.tcl
-export MAKE_TRACKS         = flow/make_tracks.tcl
-export FASTROUTE_TCL       = flow/fastroute.tcl
-export POST_FLOORPLAN_TCL  = flow/scan.tcl
-export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
-export PDN_TCL             = flow/pdn.tcl
-export POST_PDN_TCL        = flow/pdn_finish.tcl
+export PRE_FLOORPLAN_TCL    = flow/floorplan.tcl
+export FOOTPRINT_TCL        = flow/pad_ring.tcl
+export MAKE_TRACKS          = flow/make_tracks.tcl
+export FASTROUTE_TCL        = flow/fastroute.tcl
+export POST_FLOORPLAN_TCL   = flow/scan.tcl
+export MACRO_PLACEMENT_TCL  = flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = flow/macro_halos.tcl
+export PDN_TCL              = flow/pdn.tcl
+export POST_PDN_TCL         = flow/pdn_finish.tcl
 
 # Synthesis buffers are removed before placement and counted without
 export REMOVE_ABC_BUFFERS = 1
@@ -75,7 +78,8 @@ export CORE_RING_OFFSET  = 10
 export CORE_RING_WIDTH   = 10
 export CORE_RING_SPACING = 5
 
-export MACRO_HALO = 10
+# SRAM halo, also read by the macro placer, which then finds every SRAM fixed
+export MACRO_PLACE_HALO = 10 10
 
 #-------------------------------------------------------------------------------
 # Placement

@@ -1,8 +1,8 @@
 # Die and core outline, and the pad map
 
 # Core outline from the placed cell area, refixed at RTL freeze
-set ::core_width 1780
-set ::core_height 2000
+set core_width 1780
+set core_height 2000
 
 # Pads on each edge, west and east from bottom to top, south and north from
 # left to right. Signal pads are named by their port, supply pads by instance.
@@ -47,14 +47,17 @@ proc edge_length_for_pads { edge } {
 
 # The core ring keeps a gap to the pad ring, where the straps from the
 # supply pads land
+set ring_gap 10.0
 set ring_depth [expr {$::env(CORE_RING_OFFSET) + 2 * $::env(CORE_RING_WIDTH) \
-    + $::env(CORE_RING_SPACING) + 10.0}]
+    + $::env(CORE_RING_SPACING) + $ring_gap}]
 set core_margin [expr {$::io_offset + $::pad_depth + $ring_depth}]
 
 set die_width [expr {max([edge_length_for_pads south], [edge_length_for_pads north], \
-    $::core_width + 2 * $core_margin)}]
+    $core_width + 2 * $core_margin)}]
 set die_height [expr {max([edge_length_for_pads west], [edge_length_for_pads east], \
-    $::core_height + 2 * $core_margin)}]
+    $core_height + 2 * $core_margin)}]
+
+# Die on a 10 um grid
 set die_width [expr {10.0 * ceil($die_width / 10.0)}]
 set die_height [expr {10.0 * ceil($die_height / 10.0)}]
 
@@ -66,15 +69,15 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
-set core_width [expr {$site_width * floor($::core_width / $site_width)}]
-set core_height [expr {$row_height * floor($::core_height / $row_height)}]
+set core_width [expr {$site_width * floor($core_width / $site_width)}]
+set core_height [expr {$row_height * floor($core_height / $row_height)}]
 set core_x [expr {$site_width * round(($die_width - $core_width) / 2 / $site_width)}]
 set core_y [expr {$row_height * round(($die_height - $core_height) / 2 / $row_height)}]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 
-puts "Die $die_width x $die_height um, core $core_width x $core_height um at ($core_x, $core_y)"
+puts [format "Die %.0f x %.0f um, core %.2f x %.2f um at (%.2f, %.2f)" $die_width $die_height $core_width $core_height $core_x $core_y]
 foreach edge {west south east north} {
     puts [format "Pads %-5s %2d, pad bound %.0f um" $edge [llength $::pad_map($edge)] [edge_length_for_pads $edge]]
 }

@@ -27,10 +27,12 @@ set master [[lindex $srams 0] getMaster]
 set sram_width [ord::dbu_to_microns [$master getWidth]]
 set sram_height [ord::dbu_to_microns [$master getHeight]]
 
+# Columns on the site grid, the two rows centred about the spine
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set west [expr {$core_left + ($core_right - $core_left - 2 * $sram_width - $spine_width) / 2}]
-set west [expr {0.48 * round($west / 0.48)}]
+set west [expr {$site_width * round($west / $site_width)}]
 set east [expr {$west + $sram_width + $spine_width}]
-set east [expr {0.48 * round($east / 0.48)}]
+set east [expr {$site_width * round($east / $site_width)}]
 
 # Rows from the bottom. The pins lie along the bottom edge in R0, so each
 # row below a channel is mirrored (MX) to face it and each row above stays R0.
@@ -54,28 +56,6 @@ foreach {bank orientation y} $rows {
         set name [[lindex $matches 0] getName]
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     }
-}
-
-# Halos as hard placement blockages
-set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
-foreach inst $srams {
-    set box [$inst getBBox]
-    odb::dbBlockage_create $block \
-        [expr {max([$box xMin] - $halo, [$core xMin])}] \
-        [expr {max([$box yMin] - $halo, [$core yMin])}] \
-        [expr {min([$box xMax] + $halo, [$core xMax])}] \
-        [expr {min([$box yMax] + $halo, [$core yMax])}]
-}
-
-# The spine beside each SRAM row carries the clock trunk and the buses
-# between the central band and the channels. A soft blockage keeps logic out
-# of it and leaves room for repair buffers.
-foreach {bank orientation y} $rows {
-    set bottom [ord::microns_to_dbu $y]
-    set blockage [odb::dbBlockage_create $block \
-        [expr {[ord::microns_to_dbu [expr {$west + $sram_width}]] + $halo}] $bottom \
-        [expr {[ord::microns_to_dbu $east] - $halo}] [expr {$bottom + [$master getHeight]}]]
-    $blockage setSoft
 }
 
 check_macros

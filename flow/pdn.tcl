@@ -36,9 +36,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMs: VDD! (periphery, bottom 39 um in R0), VDDARRAY! and VSS! run upright
 # on Metal4. A 20 um pitch puts at least one VDD strap across the periphery
-# pins in either orientation.
+# pins in either orientation. The SRAM obstructs Metal1 to Metal4 itself, and
+# routing blockages on the free Metal5 tracks keep every signal off it.
 define_pdn_grid -name sram -macro -cells $::env(SRAM_MACRO) -voltage_domains CORE \
-    -grid_over_boundary
+    -grid_over_boundary -obstructions Metal5
 add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

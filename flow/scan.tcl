@@ -1,8 +1,8 @@
-source flow/checks.tcl
-
 # Scan flip-flops, placed from the start so that placement carries them.
 # scan_replace fails on this kit once the power grid is built, so it runs
 # here, ahead of the grid.
+
+source flow/checks.tcl
 
 scan_replace
 

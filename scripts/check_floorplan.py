@@ -105,8 +105,8 @@ report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
 faults = []
 if len(srams) != 8:
     faults.append(f"{len(srams)} SRAMs")
-if float(settings.get("MACRO_HALO", "0")) < HALO_UM:
-    faults.append(f"MACRO_HALO is {settings.get('MACRO_HALO', 'unset')}")
+if min(map(float, settings.get("MACRO_PLACE_HALO", "0").split())) < HALO_UM:
+    faults.append(f"MACRO_PLACE_HALO is {settings.get('MACRO_PLACE_HALO', 'unset')}")
 faults += [f"{inst.getName()} in a halo" for inst in cells
            if any(overlaps(box_of(inst), keep_out) for keep_out in keep_outs)]
 report("halos", not faults, f"{HALO_UM:.0f} um around {len(srams)} SRAMs", faults)
