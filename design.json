@@ -87,7 +87,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/laager_func.sdc"
+      "constraints/laager_flow.sdc"
     ]
   },
   "goal": {

@@ -24,6 +24,42 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Drivers on the inputs that the locked port entries leave without one in function
+[[timing.port]]
+name = "core_clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ring_clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+optional = true
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+optional = true
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+optional = true
+
+# The board load of 5 pF lies above the pads' own Liberty limit (2.63 pF at
+# slow) but inside their delay tables, which reach 30 pF
+[[timing.macro_pin]]
+name = ["pad_res_*/pad", "pad_ring_out/pad"]
+reason = "5 pF board load on 30 mA output pads, inside the pad's delay tables, above its max_capacitance"
+
+# The kit's SRAM Liberty gives A_DOUT's max_capacitance in farads in a file whose
+# unit is the picofarad, so no load can meet it
+[[timing.macro_pin]]
+name = ["u_core.u_bank_*.u_sram.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty states A_DOUT max_capacitance as 6.4e-14 in a pF file, a unit error"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/laager_func.sdc"]
