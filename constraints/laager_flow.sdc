@@ -8,9 +8,8 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
 # Test inputs, a quarter of the core period
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 2.17 [get_ports {test_mode scan_en}]
-set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en}]
+set_input_delay -clock core_clk -max 2.17 [get_ports {test_mode scan_en}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {test_mode scan_en}]
 
 # With test_mode free, core_clk also reaches the pixel-side and ring-side
 # registers through the clock muxes. Ports timed against pix_clk, res_clk or

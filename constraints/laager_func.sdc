@@ -38,19 +38,18 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# Port delays count from the clock at the chip's pins, which is what the
+# board sees, so they take the plain clock and no reference pin
 
 # Pixel port
 set pixel_inputs [get_ports {pix_d0[*] pix_d1[*] pix_fval pix_lval pix_sstart}]
-set outside [at_mean_arrival pix_clk]
-set_input_delay {*}$outside -max 4.5 $pixel_inputs
-set_input_delay {*}$outside -min 0.0 $pixel_inputs
+set_input_delay -clock pix_clk -max 4.5 $pixel_inputs
+set_input_delay -clock pix_clk -min 0.0 $pixel_inputs
 
 # Result port
 set result_outputs [get_ports {res_d0[*] res_d1[*] res_valid}]
-set outside [at_mean_arrival res_clk]
-set_output_delay {*}$outside -max 5.0 $result_outputs
-set_output_delay {*}$outside -min 0.0 $result_outputs
+set_output_delay -clock res_clk -max 5.0 $result_outputs
+set_output_delay -clock res_clk -min 0.0 $result_outputs
 
 # res_ready is asynchronous and goes through a two-stage synchronizer on
 # pix_clk. The input delay only ties it to that clock, the maximum delay
@@ -61,16 +60,14 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_ports res_ready]
 set_false_path -hold -from [get_ports res_ready]
 
 # Register ring
-set outside [at_mean_arrival ring_clk]
-set_input_delay {*}$outside -max 22.0 [get_ports ring_in]
-set_input_delay {*}$outside -min 0.0 [get_ports ring_in]
-set_output_delay {*}$outside -max 22.0 [get_ports ring_out]
-set_output_delay {*}$outside -min 0.0 [get_ports ring_out]
+set_input_delay -clock ring_clk -max 22.0 [get_ports ring_in]
+set_input_delay -clock ring_clk -min 0.0 [get_ports ring_in]
+set_output_delay -clock ring_clk -max 22.0 [get_ports ring_out]
+set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
 
 # Reset
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 3.5 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay -clock core_clk -max 3.5 [get_ports rst_n]
+set_input_delay -clock core_clk -min 0.0 [get_ports rst_n]
 
 # Crossings between core_clk and pix_clk go through the pixel FIFO, the
 # result FIFO and the reset synchronizers; one core period bounds the skew

@@ -20,11 +20,10 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
-# Every port, a quarter of the period each way
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 10.0 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 10.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+# Every port, a quarter of the period each way, from the clock at the pins.
+# The scan inputs on pix_d0[7:0] and pix_d1[7:0] and the scan outputs on
+# res_d0[15:0] are among them.
+set_input_delay -clock core_clk -max 10.0 [all_inputs -no_clocks]
+set_input_delay -clock core_clk -min 0.0 [all_inputs -no_clocks]
+set_output_delay -clock core_clk -max 10.0 [all_outputs]
+set_output_delay -clock core_clk -min 0.0 [all_outputs]
