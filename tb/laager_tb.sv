@@ -1152,14 +1152,22 @@ module laager_tb;
         traffic_stop = 1'b0;
     endtask
 
-    // RESTART and a sequence start meet: the start is seen before the
-    // restart (source-0 window) or after it (accepted, and made source 0 by
-    // the next restart or start), so each point gives exactly one window
-    task automatic restart_meets_start(input int offset);
+    // RESTART and a sequence start meet. A start seen before the restart
+    // gives its source-0 window at once. One accepted after it leaves a
+    // sequence in progress (STATUS.SEQUENCE_ACTIVE), whose window comes with
+    // the next restart or start. A start that meets the restart's flush of
+    // the pixel path is not seen and gives no window.
+    task automatic restart_meets_start(input int offset, inout logic in_progress, output logic seen);
         int unsigned frame_start;
+        int unsigned windows_before;
+        int unsigned windows;
+        int unsigned carried;
+        logic seen_before;
+        logic [15:0] status;
         real stop_time;
 
         expect_window(ZERO, 0);
+        windows_before = u_receiver.windows_done;
         frame_start = u_ring.last_start;
         fork
             u_ring.send(u_ring.frame(4'd0, 1'b0, CONTROL, RESTART), 1'b1);
@@ -1171,24 +1179,75 @@ module laager_tb;
                 start_at(0);
             end
         join
-        #(3000.0);
+
+        // Two windows take 20.5 us, so the second may still be arriving
+        wait_until($realtime + 15000.0);
+        read_register(STATUS, status);
+        while (u_receiver.pair_index != 0)
+            #(100.0);
+
+        // The restart ends the sequence that the start before left in progress
+        windows = u_receiver.windows_done - windows_before;
+        carried = in_progress ? 1 : 0;
+        in_progress = status[0];
+        seen_before = windows > carried;
+        seen = seen_before || in_progress;
+        if (windows < carried || windows > carried + 1)
+            fail($sformatf("start at offset %0d: %0d windows, where the sequence before owes %0d and the start at most one",
+                           offset, windows, carried));
+        if (seen_before && in_progress)
+            fail($sformatf("start at offset %0d gave a window and left a sequence in progress", offset));
+
+        // What is still owed: the window of this start if it is in progress,
+        // or its expectation if it was not seen
+        if (u_receiver.pending() != (seen_before ? 0 : 1))
+            fail($sformatf("start at offset %0d: the receiver expects %0d more windows, the chip owes %0d", offset,
+                           u_receiver.pending(), seen_before ? 0 : 1));
+        if (!seen)
+            u_receiver.clear();
     endtask
 
     task automatic run_reset_crossing();
+        logic in_progress;
+        logic seen;
+        logic [15:0] status;
+        int unseen_first;
+        int unseen_last;
+        int unseen_count;
+
         frame_errors = 16'd0;
         for (int k = 0; k < 12; k++)
             crossing_point(1'b1, k);
         for (int k = 0; k < 12; k++)
             crossing_point(1'b0, k);
-        for (int offset = -3; offset <= 9; offset++)
-            restart_meets_start(offset);
-        command(RESTART);
-        wait_until($realtime + 200000.0);
-        if (u_receiver.pending() != 0 || u_receiver.pair_index != 0) begin
-            fail($sformatf("%0d of 13 sequence starts around a RESTART gave no window", u_receiver.pending()));
-            u_receiver.clear();
-        end
 
+        // Unseen starts must form one interval after the stop bit, at most
+        // 150 ns long
+        wait_windows(200.0, "windows before the restart sweep");
+        read_register(STATUS, status);
+        in_progress = status[0];
+        if (in_progress)
+            fail("a sequence is in progress before the restart sweep");
+        unseen_first = 100;
+        unseen_last = -100;
+        unseen_count = 0;
+        for (int offset = -3; offset <= 32; offset++) begin
+            restart_meets_start(offset, in_progress, seen);
+            if (!seen) begin
+                unseen_count++;
+                if (offset < unseen_first)
+                    unseen_first = offset;
+                unseen_last = offset;
+            end
+        end
+        $display("restart sweep: %0d of 36 starts unseen, offsets %0d to %0d", unseen_count, unseen_first, unseen_last);
+        if (unseen_count > 0 && (unseen_first < 1 || unseen_last - unseen_first + 1 != unseen_count || unseen_count > 15))
+            fail("starts around a RESTART were lost outside one interval of at most 150 ns after its stop bit");
+        if (!in_progress)
+            fail("the last start of the restart sweep left no sequence in progress");
+
+        // The sequence of the last start becomes bad, and its window leaves
+        // with source 0 ahead of the exact one
         write_parameters(1);
         #(1000.0);
         expect_window(EXACT, 1);
