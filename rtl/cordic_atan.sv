@@ -12,11 +12,24 @@ module cordic_atan (
 
     localparam int STAGES = 10;
 
-    // atan(2^-i) in 1/65,536 of a turn
-    localparam logic [15:0] ANGLE [12] = '{
-        16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326,
-        16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5
-    };
+    // atan(2^-i) in 1/65,536 of a turn. A function rather than an array
+    // parameter, which Icarus does not read.
+    function automatic logic [15:0] angle(input int i);
+        case (i)
+            0:       return 16'd8192;
+            1:       return 16'd4836;
+            2:       return 16'd2555;
+            3:       return 16'd1297;
+            4:       return 16'd651;
+            5:       return 16'd326;
+            6:       return 16'd163;
+            7:       return 16'd81;
+            8:       return 16'd41;
+            9:       return 16'd20;
+            10:      return 16'd10;
+            default: return 16'd5;
+        endcase
+    endfunction
 
     logic signed [16:0] x [STAGES + 1];
     logic signed [16:0] y [STAGES + 1];
@@ -53,11 +66,11 @@ module cordic_atan (
             if (y[i] >= 0) begin
                 x[i + 1] <= x[i] + (y[i] >>> i);
                 y[i + 1] <= y[i] - (x[i] >>> i);
-                z[i + 1] <= z[i] + ANGLE[i];
+                z[i + 1] <= z[i] + angle(i);
             end else begin
                 x[i + 1] <= x[i] - (y[i] >>> i);
                 y[i + 1] <= y[i] + (x[i] >>> i);
-                z[i + 1] <= z[i] - ANGLE[i];
+                z[i + 1] <= z[i] - angle(i);
             end
         end
     end
@@ -67,8 +80,8 @@ module cordic_atan (
     assign last_y  = last_up ? (y[STAGES] - (x[STAGES] >>> STAGES)) : (y[STAGES] + (x[STAGES] >>> STAGES));
     assign final_up = (last_y >= 0);
 
-    assign rounded_up   = 8'((z[STAGES] + (last_up ? (16'd128 + ANGLE[10] + ANGLE[11]) : (16'd128 - ANGLE[10] + ANGLE[11]))) >> 8);
-    assign rounded_down = 8'((z[STAGES] + (last_up ? (16'd128 + ANGLE[10] - ANGLE[11]) : (16'd128 - ANGLE[10] - ANGLE[11]))) >> 8);
+    assign rounded_up   = 8'((z[STAGES] + (last_up ? (16'd128 + angle(10) + angle(11)) : (16'd128 - angle(10) + angle(11)))) >> 8);
+    assign rounded_down = 8'((z[STAGES] + (last_up ? (16'd128 + angle(10) - angle(11)) : (16'd128 - angle(10) - angle(11)))) >> 8);
 
     assign phase = final_up ? rounded_up : rounded_down;
 
