@@ -622,9 +622,12 @@ Where requests meet
    * - ``RESTART`` during a stalled decode pass
      - the pass ends, the window is completed with source 0 once the
        receiver takes pairs again
-   * - ``RESTART`` and a sequence start in the same cycle
-     - the order is free: the start is either seen before the restart, and its
-       window has source 0, or after it, and it is accepted
+   * - ``RESTART`` and a sequence start at about the same time
+     - a start up to 75 ns after the ``ring_clk`` edge that samples the
+       ``RESTART`` frame's stop bit is seen before the restart, and its window
+       has source 0. One from 240 ns on is accepted. One in between may meet
+       the restart while the pixel side is flushed or held in reset, and then
+       gives no window
    * - ``RESTART`` and ``BIST_START`` in one ``CONTROL`` write
      - the restart acts first, then BIST starts
    * - an error event in the cycle of ``CLEAR_ERRORS``

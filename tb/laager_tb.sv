@@ -1221,8 +1221,10 @@ module laager_tb;
         for (int k = 0; k < 12; k++)
             crossing_point(1'b0, k);
 
-        // Unseen starts must form one interval after the stop bit, at most
-        // 150 ns long
+        // Unseen starts must form one interval that lies within 75 to 240 ns
+        // after the stop bit of the RESTART frame; the bench places a start
+        // at 10 * offset - 10 ns and the sampling pix_clk edge follows within
+        // 10 ns
         wait_windows(200.0, "windows before the restart sweep");
         read_register(STATUS, status);
         in_progress = status[0];
@@ -1241,8 +1243,9 @@ module laager_tb;
             end
         end
         $display("restart sweep: %0d of 36 starts unseen, offsets %0d to %0d", unseen_count, unseen_first, unseen_last);
-        if (unseen_count > 0 && (unseen_first < 1 || unseen_last - unseen_first + 1 != unseen_count || unseen_count > 15))
-            fail("starts around a RESTART were lost outside one interval of at most 150 ns after its stop bit");
+        if (unseen_count > 0 && (10 * unseen_first - 10 < 65 || 10 * unseen_last - 10 > 240
+                                 || unseen_last - unseen_first + 1 != unseen_count))
+            fail("starts around a RESTART were lost outside one interval from 75 to 240 ns after its stop bit");
         if (!in_progress)
             fail("the last start of the restart sweep left no sequence in progress");
 
