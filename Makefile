@@ -5,7 +5,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/laager.toml
 
 help:
-	@echo "make cases | test-model | bench | lint | synth | floorplan | place | check-floorplan | early | ci"
+	@echo "make cases | test-model | units | bench | synth | floorplan | place | check-floorplan | early | ci"
 
 # Reference model and vectors
 cases:
@@ -16,17 +16,23 @@ test-model:
 	python3 model/make_cases.py --check tests/cases
 
 # RTL
-lint:
-	bash scripts/lint.sh
+units:
+	sh tests/unit/run_units.sh
+	sh tests/unit/run_periphery.sh
 
 bench:
 	bash scripts/run_bench.sh
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff-function
 
 -include flow/Makefile.flow
+-include flow/own_checks.mk
 
-ci: test-model lint signoff-function place check-floorplan early
+# Early sign-off on the placed database: constraints, crossings bounds and taps
+early: $(LAAGER_STAMPS)/place.done
+	signoff run $(SIGNOFF_CONFIG) --early $(LAAGER_RESULTS)/3_place.odb -j 6 --out build/signoff-early
 
-.PHONY: help cases test-model lint bench signoff-function ci
+ci: test-model units signoff-function place check-floorplan early
+
+.PHONY: help cases test-model units bench signoff-function early ci
