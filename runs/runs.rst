@@ -1,0 +1,50 @@
+Runs
+====
+
+Each run that decided something, newest last. Timing is at the slow corner
+(1.08 V, 125 C) unless the column says otherwise, with the locked uncertainty
+and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - ``synth-1``
+     - 678c4d1
+     - synthesis, both lane counts
+     -
+     -
+     -
+     -
+     -
+     - 41,114 cells, 0.819 mm2 (two lanes)
+     - ``synth-lane-count.rst``
+   * - ``place-1``
+     - bd31f72
+     - detailed placement
+     - -0.23
+     - -0.27
+     - -0.68 slow, -0.28 fast
+     - 0 (trial global route)
+     - not routed
+     - 57,996 cells, 1.106 mm2, 49.6% of the free core
+     - ``place-1.rst``
+   * - ``bench-1``
+     - 0b9b45f
+     - RTL bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-1.rst``
