@@ -86,6 +86,10 @@ export MACRO_PLACE_HALO = 10 10
 
 export PLACE_DENSITY_LB_ADDON = 0.2
 
+# The pads place every pin, so the stage before pin placement never runs and
+# the chains are stitched after global placement
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+
 # Scan muxes add about 0.18 ns to every path at the slow corner
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -94,10 +98,47 @@ export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 export PLACE_SETUP_MARGIN    = 0.1
 
 #-------------------------------------------------------------------------------
+# Clock tree
+
+# The Liberty fanout limit of 8 binds the tree too. Buffers every 200 um
+# keep the trunk's stages few, and levels are balanced across the clock gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+    -distance_between_buffers 200 -balance_levels -apply_ndr none
+
+# Timing repair after the tree runs in the hook, with the SDC read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_repair.tcl
+
+# The SRAM data inputs need about 1 ns of hold at slow
+export HOLD_SLACK_MARGIN  = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+#-------------------------------------------------------------------------------
 # Routing and fill
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# The clock trunk alone goes up to TopMetal1
+export PRE_GLOBAL_ROUTE_TCL  = flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/route_repair.tcl
+
+# Antennas are repaired in the hook, with a margin
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Worst setup slack in ns with which detailed routing may start
+export LAAGER_ROUTE_SETUP_LIMIT = 0.3
+
 # Decap cells are left out of the fill
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+#-------------------------------------------------------------------------------
+# Final reports
+
+# IR drop is judged on its own workload outside the flow
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export POST_FINAL_REPORT_TCL = flow/final_report.tcl
+
+# The stock metrics reports repeat the hooks' own at each stage
+export SKIP_REPORT_METRICS = 1

@@ -6,7 +6,7 @@ patience = 4
 [files]
 synth = "build/laager/results/ihp-sg13g2/laager/base/1_2_yosys.v"
 odb = "build/laager/results/ihp-sg13g2/laager/base/6_final.odb"
-gds = "build/laager/results/ihp-sg13g2/laager/base/6_final.gds"
+gds = "build/laager/results/ihp-sg13g2/laager/base/laager_chip.gds"
 
 # Pad views by corner
 [[corner]]
@@ -59,6 +59,21 @@ reason = "5 pF board load on 30 mA output pads, inside the pad's delay tables, a
 [[timing.macro_pin]]
 name = ["u_core.u_bank_*.u_sram.u_macro/A_DOUT*"]
 reason = "the SRAM Liberty states A_DOUT max_capacitance as 6.4e-14 in a pF file, a unit error"
+
+# Scan chains stitched after placement: the res_d0[15:0] test muxes take the
+# chains' last registers in place of the RTL's zeros
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["res_d0[0]", "res_d0[1]", "res_d0[2]", "res_d0[3]", "res_d0[4]", "res_d0[5]",
+    "res_d0[6]", "res_d0[7]", "res_d0[8]", "res_d0[9]", "res_d0[10]", "res_d0[11]",
+    "res_d0[12]", "res_d0[13]", "res_d0[14]", "res_d0[15]"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement; in test mode res_d0[15:0] carry the chains' outputs"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the pix_clk or ring_clk registers to the core_clk ones"
 
 [[mode]]
 name = "func"

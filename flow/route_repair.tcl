@@ -1,0 +1,38 @@
+# After global routing: clock nets back to their type, antenna repair, and the
+# checks that must pass before detailed routing
+
+source flow/checks.tcl
+
+foreach net $::clock_tree_nets {
+    $net setSigType CLOCK
+}
+
+# Margin of 30% below the technology LEF's ratios
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+estimate_parasitics -global_routing
+check_flow_constraints "after global routing"
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+foreach corner $::env(CORNERS) {
+    report_checks -path_delay min_max -scenes $corner -group_path_count 3 -format end \
+        > $::env(REPORTS_DIR)/5_grt_timing_$corner.rpt
+    report_checks -path_delay max -scenes $corner -format full_clock_expanded \
+        >> $::env(REPORTS_DIR)/5_grt_timing_$corner.rpt
+}
+set ::env(LAAGER_CLOCK_REPORT) $::env(REPORTS_DIR)/5_grt_clock.rpt
+source flow/clock_report.tcl
+
+# Detailed routing takes hours where setup is far from met, and repair after
+# it is slow, so the flow stops here instead
+set setup_slack [sta::worst_slack -max]
+if {$setup_slack < -$::env(LAAGER_ROUTE_SETUP_LIMIT)} {
+    utl::error FLW 170 [format "Setup slack %.3f ns after global routing is beyond the %s ns allowed for detailed routing" \
+        $setup_slack $::env(LAAGER_ROUTE_SETUP_LIMIT)]
+}
