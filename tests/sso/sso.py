@@ -635,8 +635,9 @@ def report(corner, case, reference, sso, elapsed):
         lines += [
             f"   {title}: res_clk delay {event['clock_delay'] * 1e9:.2f} ns, transition {event['clock_slew'] * 1e9:.2f} ns, "
             f"crossings of VIL, 50 %, VIH: {event['clock_band'][0]}, {event['clock_crossings']}, "
-            f"{event['clock_band'][1]}, dip after the peak {event['clock_dip'][0] * 1e3:.0f} mV "
-            f"to {event['clock_dip'][1]:.2f} V",
+            f"{event['clock_band'][1]}, "
+            + (f"dip after the peak {event['clock_dip'][0] * 1e3:.0f} mV to {event['clock_dip'][1]:.2f} V"
+               if event["clock_dip"][0] > 1e-3 else "no dip after the peak"),
             f"     data delay at the pad {event['pad_delay'][0] * 1e9:.2f} to {event['pad_delay'][1] * 1e9:.2f} ns, "
             f"at the pin {event['delay'][0] * 1e9:.2f} to {event['delay'][1] * 1e9:.2f} ns, "
             f"transition up to {event['slew'] * 1e9:.2f} ns, pin from {event['pin_range'][0]:.2f} "
@@ -667,7 +668,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corners", default="slow,typ,fast")
     parser.add_argument("--pad", default="30mA", choices=("30mA", "16mA", "4mA"))
-    parser.add_argument("--diodes", default="esd",
+    parser.add_argument("--diodes", default="esd", choices=("esd", "kit", "both"),
                         help="esd, kit or both: pad diodes with the kit's ESD diode forward model, or as the netlist has them")
     parser.add_argument("--bond-scale", type=float, default=1.0)
     parser.add_argument("--stagger", type=float, default=0.0, help="launch delay of the north group in ns")
@@ -679,6 +680,10 @@ def main():
     parser.add_argument("--build", default="build/sso")
     parser.add_argument("--name", default="baseline")
     args = parser.parse_args()
+
+    unknown = set(args.corners.split(",")) - set(CORNERS)
+    if unknown:
+        parser.error(f"unknown corner {', '.join(sorted(unknown))}")
 
     rails = lef_rails()
     print("ring rails from the LEF: " + ", ".join(
@@ -698,8 +703,12 @@ def main():
                           stagger=args.stagger, io_trade=args.io_trade, supply_wires=args.supply_wires,
                           source_ohms=args.source_ohms))
     work = [(corner, case) for case in cases for corner in args.corners.split(",")]
-    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda item: run_case(item[0], item[1], args.build, args.threads), work))
+    try:
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            results = list(pool.map(lambda item: run_case(item[0], item[1], args.build, args.threads), work))
+    except (RuntimeError, OSError, TypeError, ValueError) as error:
+        print(f"FAIL: {error}")
+        return 1
 
     failed = False
     for corner, case, reference, sso, elapsed in results:
@@ -710,6 +719,9 @@ def main():
         if worst["p2c"] > GLITCH_LIMIT * vdd or worst["flips"]:
             print(f"FAIL {corner} {case['name']}: glitch at p2c of {label} is {worst['p2c'] * 1e3:.0f} mV, "
                   f"limit {GLITCH_LIMIT * vdd * 1e3:.0f} mV")
+            failed = True
+        if any(event["clock_crossings"] != 1 for event in sso["events"]):
+            print(f"FAIL {corner} {case['name']}: res_clk crosses 50 % more than once on a rising edge")
             failed = True
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
