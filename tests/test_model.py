@@ -306,7 +306,8 @@ def test_case_files_match_model():
 def test_generator_is_deterministic(tmp_path):
     make_cases.write_cases(tmp_path)
     written = sorted(path.name for path in tmp_path.iterdir())
-    stored = sorted(path.name for path in CASES.iterdir())
+    # Other checks keep their own cases in folders beside the vectors
+    stored = sorted(path.name for path in CASES.iterdir() if path.is_file())
     assert written == stored
     for name in written:
         assert (tmp_path / name).read_bytes() == (CASES / name).read_bytes(), name
