@@ -22,3 +22,8 @@ set_false_path -from [get_ports ring_in] -to [get_clocks core_clk]
 set_false_path -from [get_clocks core_clk] -to [get_ports ring_out]
 # Same for the result outputs, which also carry the scan outputs
 set_false_path -from [get_clocks core_clk] -to [get_clocks res_clk]
+# With both corners in one session, the generated res_clk takes the slow
+# corner's latency while the data takes each corner's own, so the flow would
+# repair result paths that do not fail. The tree hook balances res_clk with
+# the result registers, and sign-off times the port one corner at a time.
+set_false_path -from [get_clocks pix_clk] -to [get_clocks res_clk]

@@ -119,8 +119,6 @@ export SETUP_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# The clock trunk alone goes up to TopMetal1
-export PRE_GLOBAL_ROUTE_TCL  = flow/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_repair.tcl
 
 # Antennas are repaired in the hook, with a margin

@@ -44,6 +44,47 @@ foreach pad [get_cells {pad_pix_d0_* pad_pix_d1_* pad_pix_fval pad_pix_lval pad_
     }
     puts [format "%s: hold slack %.3f ns, %d delay cells" [get_full_name $pad] $slack $count]
 }
+
+# res_clk leaves straight from the pix_clk pad, while the result registers
+# see pix_clk through the test clock mux and the tree. A chain of buffers
+# ahead of the res_clk pad matches the tree's latency to those registers at
+# the slow corner, so that the output budget counts from equal clocks.
+proc slow_arrival { pin } {
+    sta::worst_slack -max
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
+    return [expr {[$path arrival] * 1e9}]
+}
+set_case_analysis 0 [get_ports test_mode]
+set result_clock_pins [get_pins -of_objects [get_cells {u_core.u_res_tx.res_*}] -filter "name == CLK"]
+set target 0.0
+foreach pin $result_clock_pins {
+    set target [expr {max($target, [slow_arrival $pin])}]
+}
+set forward [[$block findInst pad_res_clk] findITerm c2p]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+lassign [[$block findInst pad_res_clk] getLocation] pad_x pad_y
+set core [$block getCoreArea]
+set x [expr {min(max($pad_x, [$core xMin]), [$core xMax] - 10000)}]
+set y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 10000)}]
+set inserted 0
+while {[slow_arrival pad_res_clk/c2p] < $target - 0.1 && $inserted < 40} {
+    set net [$forward getNet]
+    set name res_clk_delay_$inserted
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set next [odb::dbNet_create $block ${name}_net]
+    $forward disconnect
+    $forward connect $next
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    incr inserted
+    estimate_parasitics -placement
+}
+unset_case_analysis [get_ports test_mode]
+puts [format "res_clk: %d buffers, %.3f ns at the pad against %.3f ns at the result registers" \
+    $inserted [slow_arrival pad_res_clk/c2p] $target]
+
 detailed_placement
 estimate_parasitics -placement
 

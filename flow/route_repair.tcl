@@ -1,11 +1,7 @@
-# After global routing: clock nets back to their type, antenna repair, and the
-# checks that must pass before detailed routing
+# After global routing: antenna repair, and the checks that must pass before
+# detailed routing
 
 source flow/checks.tcl
-
-foreach net $::clock_tree_nets {
-    $net setSigType CLOCK
-}
 
 # Margin of 30% below the technology LEF's ratios
 repair_antennas -iterations 5 -ratio_margin 30

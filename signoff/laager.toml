@@ -3,10 +3,14 @@ include = "signoff/laager.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder, another one by -D work=FOLDER
+[vars]
+work = "build/laager"
+
 [files]
-synth = "build/laager/results/ihp-sg13g2/laager/base/1_2_yosys.v"
-odb = "build/laager/results/ihp-sg13g2/laager/base/6_final.odb"
-gds = "build/laager/results/ihp-sg13g2/laager/base/laager_chip.gds"
+synth = "$work/results/ihp-sg13g2/laager/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/laager/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/laager/base/laager_chip.gds"
 
 # Pad views by corner
 [[corner]]
