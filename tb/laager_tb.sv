@@ -78,6 +78,15 @@ module laager_tb;
     logic res_ready;
     logic ring_in;
     logic ring_out;
+    logic test_mode = 1'b0;
+
+    // The ring master drives ring_in, except in test mode, where the bench
+    // sends its frames at the core_clk rate
+    logic ring_in_master;
+    logic ring_in_test = 1'b0;
+    logic test_ring = 1'b0;
+
+    assign ring_in = test_ring ? ring_in_test : ring_in_master;
 
     laager_chip dut (
         .core_clk   (core_clk),
@@ -96,7 +105,7 @@ module laager_tb;
         .ring_in    (ring_in),
         .ring_out   (ring_out),
         .rst_n      (rst_n),
-        .test_mode  (1'b0),
+        .test_mode  (test_mode),
         .scan_en    (1'b0)
     );
 
@@ -104,7 +113,7 @@ module laager_tb;
         .ring_clk (ring_clk),
         .rst_n    (rst_n),
         .ring_out (ring_out),
-        .ring_in  (ring_in)
+        .ring_in  (ring_in_master)
     );
 
     pixel_source u_pixel (
@@ -148,6 +157,7 @@ module laager_tb;
     // the decode pass delays to 1,100 edges after the last frame with two
     // decode lanes and to 2,000 with one
     int unsigned pass_gap = 1098;
+    int decode_lanes = 2;
 
     task automatic fail(input string message);
         error_count++;
@@ -167,8 +177,9 @@ module laager_tb;
     endfunction
 
     // Clocks
-    // Stopping core_clk keeps its edge grid, so the edge distances hold
+    // Stopping a clock keeps its edge grid, so the edge distances hold
     logic core_clock_stopped = 1'b0;
+    logic ring_clock_stopped = 1'b0;
 
     initial begin
         wait (clocks_configured);
@@ -196,7 +207,7 @@ module laager_tb;
         wait (clocks_configured);
         #(ring_phase);
         forever begin
-            ring_clk = 1'b1;
+            ring_clk = !ring_clock_stopped;
             #(25.0);
             ring_clk = 1'b0;
             #(25.0);
@@ -258,6 +269,7 @@ module laager_tb;
     task automatic read_lanes();
         logic [15:0] value;
         u_ring.read_register(CONFIG, value);
+        decode_lanes = int'(value[3:0]);
         case (value[3:0])
             4'd1: pass_gap = 1998;
             4'd2: pass_gap = 1098;
@@ -364,6 +376,13 @@ module laager_tb;
                            what, u_receiver.pending(), u_receiver.pair_index, timeout_us));
     endtask
 
+    task automatic wait_until(input real time_ns);
+        if (time_ns < $realtime)
+            fail("bench timing: a point in time lies in the past");
+        else
+            #(time_ns - $realtime);
+    endtask
+
     task automatic expect_no_pairs_since(input longint unsigned count, input string what);
         if (u_receiver.total_pairs != count)
             fail($sformatf("%s: %0d pairs arrived where none was owed", what, u_receiver.total_pairs - count));
@@ -447,8 +466,12 @@ module laager_tb;
         entries = int'(config_value[15:4]);
         if (lanes != 1 && lanes != 2)
             fail($sformatf("CONFIG gives %0d decode lanes", lanes));
-        if (lanes != 0 && int'(pass_cycles) < 2048 / lanes)
-            fail($sformatf("PASS_CYCLES %0d is below 2048 / %0d lanes", pass_cycles, lanes));
+        // With res_ready high the pass never stalls: it reads for 2,048 /
+        // lanes cycles, and its last clear write follows the last read by
+        // three cycles (implementation plan, Decode pass and result buffer)
+        if (lanes != 0 && int'(pass_cycles) != 2048 / lanes + 3)
+            fail($sformatf("PASS_CYCLES %0d of a pass that never stalls, expected 2048 / %0d lanes + 3",
+                           pass_cycles, lanes));
         if (peak == 16'd0 || int'(peak) > entries)
             fail($sformatf("RESULT_PEAK %0d outside 1 to the %0d buffer entries", peak, entries));
         expect_register(WINDOW_COUNT, 16'd3, ALL, "windows of three sequences");
@@ -468,15 +491,42 @@ module laager_tb;
 
     // Run: ready_random
     task automatic run_ready_random();
-        u_receiver.ready_mode = READY_RANDOM;
+        logic [15:0] pass_cycles;
+        real last_fall;
+        real ready_time;
+        real latest_start;
+        real least;
+        real most;
+
         write_parameters(1);
         #(1000.0);
+
+        // res_ready low until 20 us after the last frame, then random. The
+        // pass stalls, since the result buffer holds fewer than 1,024 pairs,
+        // and ends only when the receiver has taken enough of them.
+        u_receiver.ready_mode = READY_LOW;
         expect_window(EXACT, 1);
         start_after_frame(START_GAP);
         u_pixel.send_frames(1, 0, FRAMES);
-
-        // A stalled pass ends only when the receiver has taken enough pairs
+        last_fall = u_pixel.fall_time;
+        ready_time = last_fall + 20000.0;
+        wait_until(ready_time);
+        u_receiver.ready_mode = READY_RANDOM;
         wait_windows(500.0, "window under random ready");
+
+        // PASS_CYCLES of the stalled pass. It starts no later than an
+        // unstalled pass of 2,048 / lanes + 3 cycles that ends within the gap
+        // after the last frame, and its last clear write lies after the rise
+        // of res_ready and before the last pair of the window.
+        read_register(PASS_CYCLES, pass_cycles);
+        latest_start = real'(pass_gap + 2) * 10.0 - (2048.0 / real'(decode_lanes) + 3.0) * core_period;
+        least = (ready_time - last_fall - latest_start) / core_period;
+        most = (u_receiver.last_window_end_time - last_fall) / core_period;
+        if (real'(pass_cycles) < least || real'(pass_cycles) > most)
+            fail($sformatf("PASS_CYCLES %0d of a pass stalled by res_ready, expected %0.0f to %0.0f",
+                           pass_cycles, least, most));
+        else
+            $display("PASS_CYCLES %0d of a pass stalled by res_ready, within %0.0f to %0.0f", pass_cycles, least, most);
         for (int i = 0; i < 5; i++)
             expect_window(ZERO, 0);
         u_pixel.quick_starts(u_pixel.fall_edge + START_GAP, 6);
@@ -693,16 +743,37 @@ module laager_tb;
 
     task automatic run_bist();
         real started;
+        real command_time;
+        real shortest;
+        real longest;
 
-        // With no pixel traffic
+        // With no pixel traffic. March C- makes 10 x 512 accesses at one a
+        // core cycle, about 5,200 cycles in all, and BIST ignores sequence
+        // starts while it runs. Counted from the stop bit of the BIST_START
+        // frame, a start 0.5 us before 5,120 cycles is ignored, and one after
+        // the 1 us that the command may take to act and 5,300 cycles is
+        // accepted.
         started = $realtime;
-        command(BIST_START);
-        expect_register(STATUS, BIST_RUNNING, BIST_RUNNING, "BIST running");
+        write_register(CONTROL, BIST_START);
+        command_time = u_ring.stop_time;
+        shortest = command_time + 5120.0 * core_period - 500.0;
+        longest = command_time + 1000.0 + 5300.0 * core_period;
+        fork
+            expect_register(STATUS, BIST_RUNNING, BIST_RUNNING, "BIST running");
+            begin
+                wait_until(shortest);
+                start_at(0);
+                wait_until(longest);
+                expect_window(ZERO, 0);
+                start_at(0);
+            end
+        join
         wait_bist(started, "BIST alone");
-        expect_register(STATUS, BIST_DONE | BIST_PASS, BIST_RUNNING | BIST_DONE | BIST_PASS | BIST_ABORTED,
-                        "BIST alone");
+        expect_register(STATUS, SEQUENCE_ACTIVE | BIST_DONE | BIST_PASS, 16'h003F, "start after the end of BIST");
         expect_register(BIST_FAIL, 16'h0000, ALL, "BIST alone");
         expect_register(ERRORS, 16'h0000, ALL, "BIST alone");
+        command(RESTART);
+        wait_windows(100.0, "window of the start after BIST");
 
         // Pixel starts during BIST give no window, a second BIST_START is ignored
         started = $realtime;
@@ -813,6 +884,75 @@ module laager_tb;
         if (returned !== expected)
             fail($sformatf("frame for another chip returned %s, expected %s",
                            u_ring.describe(returned), u_ring.describe(expected)));
+    endtask
+
+    // Test mode: every register runs on core_clk, so the ring takes a bit on
+    // each rising edge of core_clk. The bench drives a frame from the edge
+    // after the call and returns what the next chip sees from three edges on.
+    task automatic test_ring_access(input logic [30:0] bits, output logic [30:0] returned);
+        logic seen [40];
+        for (int k = 0; k < 38; k++) begin
+            @(posedge core_clk);
+            #(1.0);
+            ring_in_test = k < 31 ? bits[k] : 1'b0;
+            @(negedge core_clk);
+            seen[k + 1] = ring_out;
+        end
+        for (int i = 0; i < 31; i++)
+            returned[i] = seen[4 + i];
+    endtask
+
+    task automatic expect_test_ring(input logic [30:0] bits, input logic [30:0] expected, input string what);
+        logic [30:0] returned;
+        test_ring_access(bits, returned);
+        if (returned !== expected)
+            fail($sformatf("%s in test mode returned %s, expected %s", what, u_ring.describe(returned),
+                           u_ring.describe(expected)));
+    endtask
+
+    // Result outputs other than the scan outputs res_d0[15:0] are held at 0
+    int unsigned test_output_faults = 0;
+
+    always @(posedge core_clk)
+        if (test_mode === 1'b1 && (res_d0[17:16] !== 2'b00 || res_d1 !== 18'd0 || res_valid !== 1'b0))
+            test_output_faults++;
+
+    task automatic test_mode_phase();
+        // Into test mode under rst_n, which then reaches every register at once
+        assert_reset();
+        ring_clock_stopped = 1'b1;
+        #(100.0);
+        test_mode = 1'b1;
+        test_ring = 1'b1;
+        #(100.0);
+        release_reset(1'b1);
+
+        // 32 idle bits after reset, then a read, a write and its read-back
+        repeat (40)
+            @(posedge core_clk);
+        expect_test_ring(u_ring.frame(4'd0, 1'b1, CHIP_ID, 16'h0000), u_ring.frame(4'd15, 1'b1, CHIP_ID, 16'h51D0),
+                         "read of CHIP_ID");
+        expect_test_ring(u_ring.frame(4'd0, 1'b0, MIN_MODULATION, 16'h0123),
+                         u_ring.frame(4'd15, 1'b0, MIN_MODULATION, 16'h0123), "write");
+        expect_test_ring(u_ring.frame(4'd0, 1'b1, MIN_MODULATION, 16'h0000),
+                         u_ring.frame(4'd15, 1'b1, MIN_MODULATION, 16'h0123), "read-back");
+        expect_test_ring(u_ring.frame(4'd6, 1'b0, SAT_LEVEL, 16'h0042), u_ring.frame(4'd5, 1'b0, SAT_LEVEL, 16'h0042),
+                         "frame for another chip");
+        expect_test_ring(u_ring.frame(4'd0, 1'b1, SAT_LEVEL, 16'h0000), u_ring.frame(4'd15, 1'b1, SAT_LEVEL, 16'd1020),
+                         "read after a frame for another chip");
+        if (test_output_faults != 0)
+            fail($sformatf("res_d0[17:16], res_d1 or res_valid not 0 at %0d core_clk edges in test mode",
+                           test_output_faults));
+
+        // Out of test mode under rst_n
+        assert_reset();
+        test_mode = 1'b0;
+        test_ring = 1'b0;
+        ring_clock_stopped = 1'b0;
+        #(200.0);
+        release_reset(1'b1);
+        expect_register(CHIP_ID, 16'h51D0, ALL, "after test mode");
+        expect_register(MIN_MODULATION, 16'd16, ALL, "reset value after test mode");
     endtask
 
     task automatic run_ring();
@@ -974,6 +1114,8 @@ module laager_tb;
             fail($sformatf("frame right after the guard returned %s", u_ring.describe(returned)));
         expect_register(MIN_MODULATION, 16'd16, ALL, "frame one bit inside the guard");
         expect_register(AGREE_TOLERANCE, 16'h00DD, ALL, "frame right after the guard");
+
+        test_mode_phase();
     endtask
 
     // Run: reset_traffic
@@ -1097,13 +1239,6 @@ module laager_tb;
     // frame fills the pixel FIFO. rst_n or RESTART then falls in that frame,
     // swept over core and pixel cycles. P starts eight edges after a reset,
     // since the start on the first edge out of reset is reset_traffic's.
-    task automatic wait_until(input real time_ns);
-        if (time_ns < $realtime)
-            fail("bench timing: a swept point lies in the past");
-        else
-            #(time_ns - $realtime);
-    endtask
-
     task automatic crossing_point(input logic use_reset, input int k);
         logic [15:0] value;
         longint unsigned pairs_before;

@@ -37,6 +37,7 @@ module result_receiver
     logic zero_tail;
     realtime window_first_time;
     realtime last_window_first_time;
+    realtime last_window_end_time;
     int unsigned error_count;
 
     logic sampled_valid;
@@ -62,6 +63,7 @@ module result_receiver
         zero_tail = 1'b0;
         window_first_time = 0.0;
         last_window_first_time = 0.0;
+        last_window_end_time = 0.0;
         error_count = 0;
         sampled_valid = 1'b0;
         sampled_pair = 36'd0;
@@ -173,6 +175,7 @@ module result_receiver
                 $display("window %0d: %0d pairs exact before the source-0 rest", windows_done, exact_prefix);
             last_exact_prefix = exact_prefix;
             last_window_first_time = window_first_time;
+            last_window_end_time = $realtime;
             windows_done++;
             void'(expected_kind.pop_front());
             void'(expected_case.pop_front());

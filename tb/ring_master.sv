@@ -15,6 +15,7 @@ module ring_master (
     int unsigned edge_count;
     int unsigned guard_edge;
     int unsigned last_start;
+    realtime stop_time;
     int unsigned error_count;
     logic out_before_edge;
     logic out_history [HISTORY];
@@ -27,6 +28,7 @@ module ring_master (
         edge_count = 0;
         guard_edge = 0;
         last_start = 0;
+        stop_time = 0.0;
         error_count = 0;
         out_before_edge = 1'b0;
         reset_fall_time = 0.0;
@@ -108,6 +110,7 @@ module ring_master (
             next_edge();
         end
         ring_in = 1'b0;
+        stop_time = $realtime - DRIVE_DELAY;
     endtask
 
     // What the next chip receives, starting three edges after the frame's start
