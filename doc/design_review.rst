@@ -162,14 +162,18 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
      - The 36 result data pads of 30 mA can switch together and return
        through two IOVSS pads. Taking 1.5 nH for the return path and a 1 ns
        edge, 36 x 30 mA gives an estimated ground bounce of about 1.6 V.
-     - high
-     - None yet. A simultaneous-switching simulation with bond-wire
-       inductance decides. If the bounce is confirmed, the remedies are weaker
-       output pads where they still meet the 5.0 ns output budget, and outputs
-       switched in staggered groups.
-     - open, since no simulation with bond-wire inductance exists yet
+     - high as raised, not confirmed
+     - None needed for the inputs. The transistor-level simulation of the
+       whole pad ring with 3 nH bonds gives at most 1.28 V of IOVSS bounce
+       (fast corner), but a quiet input's core-side output moves only 19 mV
+       and ``res_clk`` gains no edge, because the input level shifters work
+       on the core supply. The 30 mA drivers do ring at about 300 MHz:
+       falling data settle 3.91 ns after ``res_clk`` at the fast corner,
+       inside the 5.0 ns budget with 1.09 ns left. 16 mA pads would settle
+       within 0.46 ns at every corner and still meet the budget, so the pad
+       strength is a choice for the pad map's freeze.
+     - ``tests/sso/run.sh`` (ngspice, three corners, fails on a quiet-input
+       glitch over 10% of VDD or an extra ``res_clk`` edge)
 
 The runs named ``+test=NAME`` belong to the top-level testbench
-(``tb/laager_tb.sv``), which is still being written, so a run named here may
-not exist yet, and the table is the plan of coverage. The README keeps the
-status of each run.
+(``tb/laager_tb.sv``). The README keeps the status of each run.
