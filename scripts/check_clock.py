@@ -3,12 +3,13 @@
     python3 scripts/check_clock.py DATABASE.odb [WORK_FOLDER]
 
 Each corner and mode is timed in an OpenROAD session of its own, with the
-mode's SDC and propagated clocks. A routed database is extracted once with the
-kit's OpenRCX rules, which hold a single RC model, so every corner reads the
-same nominal parasitics; an unrouted one gets placement estimates from the
-platform's layer RC. A sink is a register clock pin or an SRAM clock pin that
-core_clk reaches, and its arrival is the late arrival of a rising edge with the
-SDC's derates, counted from the pad pin of the core_clk pad.
+mode's SDC and propagated clocks, on nominal parasitics extracted once by
+OpenRCX (the kit's rules hold one RC model), or on placement estimates where
+the database has no routing. A sink is a register clock pin or an SRAM clock
+pin that core_clk reaches, and its arrival is the late arrival of a rising edge
+with the SDC's derates, counted from the pad pin of the core_clk pad. The trunk
+is the chain of single-load nets from that pad, each of which must have a
+non-default rule wider than the default width and stay off TopMetal2.
 """
 
 import concurrent.futures

@@ -2,16 +2,15 @@
 
     openroad -python -exit scripts/check_power_grid.py DATABASE.odb ACTIVITY.vcd [WORK_FOLDER]
 
-The power is OpenSTA's at the typical corner in mode func: each bit that the
-RTL dump of the testbench's decode pass names, and that the netlist keeps, gets
-its toggle density and duty, and OpenSTA propagates the rest. Every cell and
-SRAM then draws 1.25 times its own power (SRAMs by their Liberty internal
-power), and pads draw nothing on the core grid. Each rail is fed only where
-the straps from its five supply pads meet the pads, and analyze_power_grid
-solves it with the technology LEF's resistances. Current density is judged on
-every grid wire and via from those straps to the Metal1 rails and the SRAMs'
-Metal4 pins: a wire by the narrow side of its shape, a via by its share of the
-via's cuts, against 60% of the LEF's DCCURRENTDENSITY (mA per um, or per cut).
+Power is OpenSTA's at the typical corner in mode func, with the toggle density
+and duty of every bit that the RTL dump of the testbench's decode pass shares
+with the netlist, propagated to the rest; each cell and SRAM then draws 1.25
+times its own power and the pads draw none from the core grid. Each rail is fed
+only where the straps of its five supply pads meet the pads, and
+analyze_power_grid solves it with the technology LEF's resistances. Every grid
+wire and via from those straps to the Metal1 rails and the SRAMs' Metal4 pins
+is held to 60% of the LEF's DCCURRENTDENSITY, a wire by the narrow side of its
+shape (mA per um) and a via by its share of the array's cuts (mA per cut).
 """
 
 import collections
@@ -104,7 +103,12 @@ def analyse():
         tcl(f"read_spef {work}/nominal.spef")
         parasitics = "extracted"
     else:
-        tcl(f"source {PLATFORM}/setRC.tcl")
+        # Only the platform's wire RC: its set_layer_rc would also replace the
+        # resistances that the grid solver uses
+        with open(f"{PLATFORM}/setRC.tcl") as settings:
+            for line in settings:
+                if line.startswith("set_wire_rc"):
+                    tcl(line.strip())
         tcl("estimate_parasitics -placement")
         parasitics = "estimated from placement"
 
@@ -201,17 +205,31 @@ def analyse():
           f"{1000 * POWER_SCALE * (power['cell'] + power['SRAM']):.2f} mW")
 
 
-    # Limits of the technology LEF, mA per um of width or per cut
+    # Resistance and current limit of each layer in the technology LEF. The
+    # flow's set_layer_rc has overwritten some resistances in the database
+    # (Metal1, Via1 to TopVia2), so the LEF's are put back before solving.
+    resistances = {}
     limits = {}
     with open(TECH_LEF) as lef:
         layer = None
         for line in lef:
-            match = re.match(r"\s*LAYER\s+(\S+)", line)
-            if match:
-                layer = match.group(1)
-            match = re.match(r"\s*DCCURRENTDENSITY\s+AVERAGE\s+([\d.]+)\s*;", line)
-            if match and layer:
-                limits[layer] = float(match.group(1))
+            if re.match(r"LAYER\s+\S+\s*$", line):
+                layer = line.split()[1]
+            elif re.match(r"END\s", line):
+                layer = None
+            elif layer:
+                match = re.match(r"\s*RESISTANCE\s+(?:RPERSQ\s+)?([\d.]+)\s*;", line)
+                if match:
+                    resistances[layer] = float(match.group(1))
+                match = re.match(r"\s*DCCURRENTDENSITY\s+AVERAGE\s+([\d.]+)\s*;", line)
+                if match:
+                    limits[layer] = float(match.group(1))
+    for layer in block.getTech().getLayers():
+        if layer.getName() in resistances:
+            layer.setResistance(resistances[layer.getName()])
+    print("resistance from the technology LEF: " + ", ".join(
+        f"{name} {value:g}" for name, value in resistances.items() if name in limits)
+        + " (ohm per square, or per cut)")
 
     results = {}
     for rail, (pad_master, volts) in RAILS.items():
