@@ -542,15 +542,24 @@ module laager_tb;
         expect_register(ERRORS, WINDOW_OVERFLOW, ALL, "more than 255 windows owed");
         expect_register(STATUS, WINDOWS_OWED, 16'h007E, "windows owed");
 
+        // After reset a sequence with no frames, closed by a good one, while
+        // res_ready stays low: the good sequence's decode pass waits until
+        // the source-0 window ahead of it has left
         pulse_reset(100.0, 1'b1);
-        u_receiver.ready_mode = READY_RANDOM;
         write_parameters(2);
         #(1000.0);
+        expect_window(ZERO, 2);
         expect_window(EXACT, 2);
         start_at(first_edge_after_reset());
+        start_at(u_pixel.start_edge + 4);
         u_pixel.send_frames(2, 0, FRAMES);
-        wait_windows(500.0, "window after the overflow");
+        #(20000.0);
+        expect_register(STATUS, PASS_ACTIVE | WINDOWS_OWED, 16'h007F, "decode pass waiting behind a window");
+        expect_register(WINDOW_COUNT, 16'd0, ALL, "decode pass waiting behind a window");
+        u_receiver.ready_mode = READY_RANDOM;
+        wait_windows(500.0, "windows after the overflow");
         expect_register(ERRORS, 16'h0000, ALL, "no error after reset");
+        expect_register(WINDOW_COUNT, 16'd2, ALL, "windows after reset");
     endtask
 
     // Run: frames
