@@ -38,6 +38,16 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - not routed
      - 57,996 cells, 1.106 mm2, 49.6% of the free core
      - ``place-1.rst``
+   * - ``place-2``
+     - 0a83457
+     - detailed placement with 16 scan chains stitched (CI clone)
+     - -0.04
+     - -0.08
+     - -0.70 slow
+     -
+     - not routed
+     - 58,015 cells, 1.106 mm2, 49.6% of the free core
+     - ``place-2.rst``
    * - ``bench-1``
      - 0b9b45f
      - RTL bench and mutants
