@@ -7,8 +7,10 @@ source constraints/laager_func.sdc
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
-# Test inputs, a quarter of the core period
-set_input_delay -clock core_clk -max 2.17 [get_ports {test_mode scan_en}]
+# Test inputs. In shift mode scan_en has 30 ns of the 40 ns period and
+# test_mode is constant, so at the core period the flow gives them the whole
+# cycle. The early bound holds them to the tree's latency as in shift.
+set_input_delay -clock core_clk -max 0.0 [get_ports {test_mode scan_en}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {test_mode scan_en}]
 
 # With test_mode free, core_clk also reaches the pixel-side and ring-side

@@ -8,17 +8,46 @@ read_sdc $::env(LAAGER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Pixel inputs may change at the pix_clk edge at the pins, while the capture
-# registers see that edge about 3 ns later, through the pad, the test clock
-# mux and the tree. Hold repair leaves the pads' nets alone, so delay cells
-# go right after each pixel pad, enough for the slow corner's hold.
+# Inputs may change at their clock's edge at the pins (early bound 0 ns),
+# while the registers see that edge 2 to 4 ns later, through the pad, the
+# test clock muxes and the tree. Hold repair leaves the pads' nets alone, so
+# delay cells go right after each input pad, enough for the slow corner's
+# hold and removal: the pixel port, rst_n, ring_in and the test inputs.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set delay_per_cell 0.55
-foreach pad [get_cells {pad_pix_d0_* pad_pix_d1_* pad_pix_fval pad_pix_lval pad_pix_sstart}] {
+# Worst hold or setup slack through a pin at one corner
+proc corner_slack { pin path_delay corner } {
+    sta::redirect_string_begin
+    report_checks -through $pin -path_delay $path_delay -scenes $corner -format slack_only -digits 3
+    set text [sta::redirect_string_end]
+    set slacks [regexp -all -inline {\s-?[0-9]+\.[0-9]+} $text]
+    if {$slacks eq ""} {
+        return 1e9
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
+# Each cell is about 0.55 ns at slow and 0.23 ns at fast
+set cell_delay {slow 0.55 fast 0.23}
+foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
+    if {[get_full_name $pad] in {pad_core_clk pad_pix_clk pad_ring_clk}} continue
     set output [get_pins -of_objects $pad -filter "direction == output"]
-    set slack [get_property $output slack_min]
-    set count [expr {max(0, int(ceil((0.2 - $slack) / $delay_per_cell)))}]
+    set count 0
+    foreach corner $::env(CORNERS) {
+        set slack [corner_slack $output min $corner]
+        set needed [expr {int(ceil((0.1 - $slack) / [dict get $cell_delay $corner]))}]
+        set count [expr {max($count, $needed)}]
+    }
+
+    # The pixel port's setup budget is tight and bounds the count. The other
+    # inputs are either static in function or have most of the period.
+    if {[string match pad_pix_* [get_full_name $pad]]} {
+        set room [expr {int(floor(([corner_slack $output max slow] - 0.5) / [dict get $cell_delay slow]))}]
+        set count [expr {min($count, $room)}]
+    }
+    set count [expr {max(0, $count)}]
+    if {$count == 0} continue
+
     set pad_output [[$block findInst [get_full_name $pad]] findITerm p2c]
     set net [$pad_output getNet]
     set loads {}
@@ -42,8 +71,9 @@ foreach pad [get_cells {pad_pix_d0_* pad_pix_d1_* pad_pix_fval pad_pix_lval pad_
         [$cell findITerm X] connect $next
         set loads [list [$cell findITerm A]]
     }
-    puts [format "%s: hold slack %.3f ns, %d delay cells" [get_full_name $pad] $slack $count]
+    puts [format "%s: %d delay cells" [get_full_name $pad] $count]
 }
+estimate_parasitics -placement
 
 # res_clk leaves straight from the pix_clk pad, while the result registers
 # see pix_clk through the test clock mux and the tree. A chain of buffers
@@ -90,7 +120,8 @@ estimate_parasitics -placement
 
 # Setup first, then hold with delay cells, mainly ahead of the SRAM inputs
 repair_timing_helper -setup
-repair_timing_helper -hold
+# A few hundred rounds fix all but the paths that need the pads' delay cells
+repair_timing_helper -hold -max_iterations 400
 detailed_placement
 check_placement -verbose
 global_connect
