@@ -30,9 +30,10 @@ RELEASE_EDGES = 2
 # around it), so each of their Q pins reads 0 during reset
 RESET_NAME = re.compile(r"\$_DFFE?_[PN][PN][01][PN]?_$")
 
-# Reset registers that load data which is unknown until written: the result
-# outputs take the result buffer's entry words on every pix_clk edge, and the
-# specification lets res_d0 and res_d1 be unknown while res_valid is 0
+# The SRAM contents, the FIFO entry words and the lanes' data pipelines have
+# no reset and stay unknown until written, which is allowed and only counted.
+# So may the reset result outputs, which take the result buffer's entry words
+# on every pix_clk edge: res_d0 and res_d1 may be unknown while res_valid is 0.
 DATA_REGISTERS = [
     re.compile(r"^u_core\.u_res_tx\.res_d[01]\["),
 ]

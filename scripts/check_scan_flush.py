@@ -26,7 +26,8 @@ LOCKUP_STAGES = {"sg13g2_dllrq_1": 0, "sg13g2_dllr_1": 0}
 
 # The kit's register models switch Q in the same time step as the clock, so
 # a register whose clock passes more buffers or a clock gate than its
-# neighbour's would take the new value. Q gets a delay far below the period.
+# neighbour's would take the neighbour's new value. Q gets a delay far below
+# the period.
 Q_DELAY_NS = 0.1
 
 PATTERN = "0011"
@@ -97,15 +98,16 @@ def run(command, log, what):
 
 
 def final_netlist(results, work):
-    """The newest netlist of the flow, or one written from the placed database."""
-    candidates = [os.path.join(results, name) for name in ("6_final.v", "5_route.v", "4_cts.v", "3_place.odb")]
+    """The newest netlist of the flow, written from its database where the stage left none."""
+    candidates = [os.path.join(results, f"{stage}.{kind}") for stage in ("6_final", "5_route", "4_cts", "3_place")
+                  for kind in ("v", "odb")]
     present = [path for path in candidates if os.path.isfile(path)]
     if not present:
-        raise CheckError(f"no final, routed, tree or placed netlist in {results}")
-    newest = max(present, key=os.path.getmtime)
+        raise CheckError(f"no final, routed, tree or placed netlist or database in {results}")
+    newest = max(present, key=lambda path: (os.path.getmtime(path), path.endswith(".v")))
     if not newest.endswith(".odb"):
         return newest
-    netlist = os.path.join(work, "3_place.v")
+    netlist = os.path.join(work, os.path.basename(newest)[:-len("odb")] + "v")
     environment = dict(os.environ, SCAN_FLUSH_DB=newest, SCAN_FLUSH_NETLIST=netlist)
     started = time.monotonic()
     try:
@@ -113,7 +115,7 @@ def final_netlist(results, work):
                                 env=environment, capture_output=True, text=True)
     except OSError as error:
         raise CheckError(f"openroad cannot run: {error}")
-    if result.returncode != 0 or not os.path.isfile(netlist):
+    if result.returncode != 0 or not os.path.isfile(netlist) or os.path.getmtime(netlist) < started - 1:
         raise CheckError(f"openroad could not write a netlist from {newest}: {result.stdout[-400:]}{result.stderr[-400:]}")
     print(f"netlist      written from {newest} in {time.monotonic() - started:.0f} s")
     return netlist
