@@ -630,6 +630,10 @@ Where requests meet
        gives no window
    * - ``RESTART`` and ``BIST_START`` in one ``CONTROL`` write
      - the restart acts first, then BIST starts
+   * - ``BIST_START`` and ``BIST_ABORT`` in one ``CONTROL`` write
+     - BIST starts and the abort is ignored
+   * - ``RESTART`` during a decode pass
+     - ``PASS_CYCLES`` keeps the figure of the last pass that ended normally
    * - an error event in the cycle of ``CLEAR_ERRORS``
      - the event is kept
    * - ring read with bad parity
