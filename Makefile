@@ -24,7 +24,7 @@ bench:
 	bash scripts/run_bench.sh
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-function
 
 -include flow/Makefile.flow
 -include flow/own_checks.mk

@@ -58,3 +58,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      -
      -
      - ``bench-1.rst``
+   * - ``bench-2``
+     - 4d87918
+     - RTL bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-2.rst``
