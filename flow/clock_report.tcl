@@ -60,8 +60,11 @@ foreach net [[ord::get_db_block] getNets] {
         set layers [list "not routed yet"]
     }
     set widths {}
-    foreach layer_rule [$rule getLayerRules] {
-        lappend widths [format "%s width %.2f spacing %.2f" [[$layer_rule getLayer] getName] \
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 6} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} continue
+        lappend widths [format "%s width %.2f spacing %.2f" [$layer getName] \
             [ord::dbu_to_microns [$layer_rule getWidth]] [ord::dbu_to_microns [$layer_rule getSpacing]]]
     }
     puts $report "  net [$net getName], rule [$rule getName]"
