@@ -11,7 +11,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_scan_flush import CheckError, kit_models, run, simulation_sources  # noqa: E402
+from check_scan_flush import CheckError, icarus_version, kit_models, run, simulation_sources  # noqa: E402
 
 HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "reset_x", "reset_x_tb.sv")
 
@@ -330,12 +330,13 @@ def main():
             for name in sorted(registers):
                 output.write(f"        $dumpvars(0, {hierarchical(name)});\n")
 
+        version = icarus_version()
         models = kit_models(arguments.work)
         executable = os.path.join(arguments.work, "reset_x.vvp")
         compile_time = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "reset_x_tb", "-I", arguments.work,
                             "-o", executable, HARNESS, arguments.netlist, models] + simulation_sources(),
                            os.path.join(arguments.work, "compile.log"), "iverilog")
-        print(f"simulation   Icarus build {compile_time:.0f} s, clocks {', '.join(f'{clock} {period} ns' for clock, period in PERIODS_NS.items())}")
+        print(f"simulation   {version} build {compile_time:.0f} s, clocks {', '.join(f'{clock} {period} ns' for clock, period in PERIODS_NS.items())}")
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=len(RESETS_NS)) as pool:
             runs = {label: pool.submit(simulate, executable, arguments.work, label, reset_ns)
@@ -364,4 +365,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"reset_x: FAIL {type(error).__name__}: {error}")
+        sys.exit(1)

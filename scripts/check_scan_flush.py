@@ -77,6 +77,20 @@ def kit_models(work):
     return path
 
 
+def icarus_version():
+    """Version of the Icarus on the path. Under Icarus 12 every register of the kit's models stays unknown."""
+    try:
+        result = subprocess.run(["iverilog", "-V"], capture_output=True, text=True)
+    except OSError as error:
+        raise CheckError(f"iverilog cannot run: {error}")
+    found = re.search(r"Icarus Verilog version (\d+)\.(\d+)", result.stdout)
+    if not found:
+        raise CheckError(f"iverilog -V gives no version: {result.stdout[:80]}{result.stderr[:80]}")
+    if int(found.group(1)) < 13:
+        raise CheckError(f"Icarus {found.group(1)}.{found.group(2)} found, the kit's models need Icarus 13")
+    return f"Icarus {found.group(1)}.{found.group(2)}"
+
+
 def simulation_sources():
     for path in (CELL_MODEL, PAD_MODEL, SRAM_MODEL, SRAM_CORE):
         if not os.path.isfile(path):
@@ -238,6 +252,7 @@ def main():
                 output.write("".join(sent[chain][cycle] for chain in reversed(range(CHAIN_COUNT))) + "\n")
 
         # Icarus build and run
+        version = icarus_version()
         models = kit_models(arguments.work)
         executable = os.path.join(arguments.work, "scan_flush.vvp")
         compile_time = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_flush_tb", "-o", executable,
@@ -250,7 +265,7 @@ def main():
             samples = [line.split() for line in source if line.strip()]
         if len(samples) != cycles or any(len(sample) != 3 for sample in samples):
             raise CheckError(f"trace {trace} holds {len(samples)} samples of {cycles}")
-        print(f"simulation   {cycles} shift cycles at 25 MHz, Icarus build {compile_time:.0f} s, run {run_time:.0f} s")
+        print(f"simulation   {cycles} shift cycles at 25 MHz, {version} build {compile_time:.0f} s, run {run_time:.0f} s")
     except CheckError as error:
         print(f"scan_flush: FAIL {error}")
         return 1
@@ -294,4 +309,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"scan_flush: FAIL {type(error).__name__}: {error}")
+        sys.exit(1)
