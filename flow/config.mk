@@ -121,6 +121,10 @@ export MAX_ROUTING_LAYER = Metal5
 
 export POST_GLOBAL_ROUTE_TCL = flow/route_repair.tcl
 
+# The stock repair after global routing has no bound on hold rounds, so the
+# hook repairs instead
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Antennas are repaired in the hook, with a margin
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 

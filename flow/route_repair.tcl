@@ -3,6 +3,15 @@
 
 source flow/checks.tcl
 
+# Repair on global-route parasitics, with hold bounded as after the tree
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold -max_iterations 400
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
 # Margin of 30% below the technology LEF's ratios
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
