@@ -115,10 +115,15 @@ def analyse():
     # Activity: toggles and time high of each bit under the chip in the dump
     variables = collections.defaultdict(list)
     scope = []
+    tick_ns = None
     with open(vcd_path) as vcd:
         for line in vcd:
             words = line.split()
-            if words[:1] == ["$scope"]:
+            match = re.match(r"\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end", line.strip())
+            if match:
+                tick_ns = int(match.group(1)) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3,
+                                                 "fs": 1e-6}[match.group(2)]
+            elif words[:1] == ["$scope"]:
                 scope.append(words[2])
             elif words[:1] == ["$upscope"]:
                 scope.pop()
@@ -161,9 +166,9 @@ def analyse():
                 if level == "1" and (old is None or old[width - 1 - bit] != "1"):
                     rose[(code, bit)] = end
             values[code] = value
-    if not variables or start is None or end <= start:
-        fail(f"no activity of {'.'.join(DUT_SCOPE)} in {vcd_path}")
-    window_ns = (end - start) / 1000.0
+    if not variables or start is None or end <= start or tick_ns is None:
+        fail(f"no timescale or no activity of {'.'.join(DUT_SCOPE)} in {vcd_path}")
+    window_ns = (end - start) * tick_ns
 
     # Bits to the output pins that drive the same nets in the netlist
     annotated = {}
@@ -185,7 +190,7 @@ def analyse():
     flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()]
     flop_outputs = sum(1 for inst in flops for iterm in inst.getITerms()
                        if iterm.isOutputSignal() and f"{inst.getName()}/{iterm.getMTerm().getName()}" in annotated)
-    print(f"activity: {vcd_path}, {window_ns:,.0f} ns from {start / 1000:,.0f} ns, {len(annotated)} output pins "
+    print(f"activity: {vcd_path}, {window_ns:,.0f} ns from {start * tick_ns:,.0f} ns, {len(annotated)} output pins "
           f"annotated, {flop_outputs} of them on {len(flops)} registers; OpenSTA propagates the rest; "
           f"parasitics {parasitics}")
 
@@ -348,13 +353,12 @@ def analyse():
 
     worst_drop = max(results[rail] for rail in RAILS)
     drop_ok = worst_drop <= IR_LIMIT_PCT
-    print(f"ir_drop_125: {'PASS' if drop_ok else 'FAIL'} {worst_drop:.3f}% "
-          f"(VDD {results['VDD']:.3f}%, VSS {results['VSS']:.3f}%{'' if drop_ok else ', over'} "
-          f"the limit of {IR_LIMIT_PCT}%)")
+    print(f"ir_drop_125: {'PASS' if drop_ok else 'FAIL'} {worst_drop:.3f}% (VDD {results['VDD']:.3f}%, "
+          f"VSS {results['VSS']:.3f}%) {'within' if drop_ok else 'over'} the limit of {IR_LIMIT_PCT}% of {SUPPLY_V} V")
     ratio, layer_name, x, y = max(results[f"{rail} em"] for rail in RAILS)
     em_ok = ratio <= 1.0
-    print(f"supply_em: {'PASS' if em_ok else 'FAIL'} {100 * EM_DERATE * ratio:.1f}% of the LEF limit "
-          f"on {layer_name} at {x:.1f} {y:.1f} um{'' if em_ok else ', over'} the derated {100 * EM_DERATE:.0f}%")
+    print(f"supply_em: {'PASS' if em_ok else 'FAIL'} {100 * EM_DERATE * ratio:.1f}% of the LEF limit on {layer_name} "
+          f"at {x:.1f} {y:.1f} um, {'within' if em_ok else 'over'} the derated {100 * EM_DERATE:.0f}%")
     return drop_ok and em_ok
 
 
