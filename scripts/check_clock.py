@@ -68,6 +68,8 @@ def wire_layers(net):
             layers.add(decoder.getLayer().getName())
         elif opcode == odb.dbWireDecoder.TECH_VIA:
             layers.add(decoder.getTechVia().getTopLayer().getName())
+        elif opcode == odb.dbWireDecoder.VIA:
+            layers.add(decoder.getVia().getTopLayer().getName())
 
 
 def extract(database, spef):
