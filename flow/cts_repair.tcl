@@ -70,6 +70,9 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
         [$cell findITerm A] connect $net
         [$cell findITerm X] connect $next
         set loads [list [$cell findITerm A]]
+
+        # Setup repair would take them out again as needless buffers
+        $cell setDoNotTouch 1
     }
     puts [format "%s: %d delay cells" [get_full_name $pad] $count]
 }
