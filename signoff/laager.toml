@@ -87,5 +87,8 @@ sdc = ["constraints/laager_func.sdc"]
 name = "shift"
 sdc = ["constraints/laager_shift.sdc"]
 
+# Power over the last decode pass of the sustained run, the peak workload
 [power]
 workload = "test=sustained"
+from_ns = "pass_start_ns"
+to_ns = "pass_end_ns"
