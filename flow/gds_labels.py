@@ -1,5 +1,5 @@
-"""Copies the pin labels of the streamed GDS onto the metals' text datatype
-(25), which the kit's decks read.
+"""Puts the pin labels of the streamed GDS on the metals' text datatype (25),
+which the kit's decks read, copying any that the stream put elsewhere.
 
     klayout -zz -r flow/gds_labels.py -rd input=IN.gds -rd output=OUT.gds
 """
@@ -15,9 +15,13 @@ layout.read(input)  # noqa: F821
 top = layout.top_cell()
 
 copied = 0
+labels = 0
 for index in list(layout.layer_indexes()):
     info = layout.get_info(index)
-    if info.layer not in METALS or info.datatype == TEXT_DATATYPE:
+    if info.layer not in METALS:
+        continue
+    if info.datatype == TEXT_DATATYPE:
+        labels += sum(1 for shape in top.shapes(index).each() if shape.is_text())
         continue
     texts = [shape.text for shape in top.shapes(index).each() if shape.is_text()]
     if not texts:
@@ -26,9 +30,10 @@ for index in list(layout.layer_indexes()):
     for text in texts:
         target.insert(text)
         copied += 1
+        labels += 1
     print(f"{len(texts)} labels on {METALS[info.layer]} {info.layer}/{info.datatype}")
-if copied == 0:
+if labels == 0:
     raise SystemExit("no pin labels found in the top cell")
 
 layout.write(output)  # noqa: F821
-print(f"{copied} labels copied to the text datatype")
+print(f"{labels} labels on the text datatype, {copied} of them copied there")
