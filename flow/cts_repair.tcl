@@ -100,7 +100,9 @@ set core [$block getCoreArea]
 set x [expr {min(max($pad_x, [$core xMin]), [$core xMax] - 10000)}]
 set y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 10000)}]
 set inserted 0
-while {[slow_arrival pad_res_clk/c2p] < $target - 0.1 && $inserted < 40} {
+# res_clk stays 0.8 ns ahead of the registers, which the output hold at the
+# pins needs after routing, while setup keeps over 3 ns
+while {[slow_arrival pad_res_clk/c2p] < $target - 0.8 && $inserted < 40} {
     set net [$forward getNet]
     set name res_clk_delay_$inserted
     set buffer [odb::dbInst_create $block $buffer_master $name]
