@@ -68,3 +68,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      -
      -
      - ``bench-2.rst``
+   * - ``route-1``
+     - 5c40a03 to a82932c
+     - detailed route, sealed and filled GDS
+     - -4.25 (sign-off)
+     - -57.0 (sign-off)
+     - -3.44 (sign-off, shift)
+     - 0
+     - 0 (router)
+     - 64,035 cells, 1.282 mm2, 69.8% of the core with SRAMs
+     - ``route-1.rst``
