@@ -27,7 +27,3 @@ set_input_delay -clock core_clk -max 10.0 [all_inputs -no_clocks]
 set_input_delay -clock core_clk -min 0.0 [all_inputs -no_clocks]
 set_output_delay -clock core_clk -max 10.0 [all_outputs]
 set_output_delay -clock core_clk -min 0.0 [all_outputs]
-
-# res_ready is asynchronous in every mode and goes through a two-stage
-# synchronizer, so it keeps no hold check here either
-set_false_path -hold -from [get_ports res_ready]
