@@ -78,3 +78,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - 0 (router)
      - 64,035 cells, 1.282 mm2, 69.8% of the core with SRAMs
      - ``route-1.rst``
+   * - ``place-3``
+     - 56911c5
+     - detailed placement in CI's clean clone (``make ci`` passed, 12.9 minutes)
+     - +0.09
+     - 0.00
+     - -0.70 slow
+     -
+     - not routed
+     -
+     - this row
