@@ -79,6 +79,68 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the pix_clk or ring_clk registers to the core_clk ones"
 
+# Clock-domain crossings in function, as doc/interface.rst and doc/plan.rst
+# lay them out. Scan shift runs every register on core_clk and has none.
+[[crossing]]
+scheme = "synchroniser"
+from = ["res_ready"]
+to = ["u_core.u_res_tx.u_ready_sync.stage1"]
+reason = "res_ready is asynchronous at the pin and enters a two-stage synchronizer on pix_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pix_rx.u_write_pointer.gray", "u_core.u_pix_rx.u_write_pointer.count[4]",
+    "u_core.u_pix_rx.u_read_pointer.gray", "u_core.u_pix_rx.u_read_pointer.count[4]",
+    "u_core.u_pix_rx.lost_gray",
+    "u_core.u_res_fifo.u_write_pointer.gray", "u_core.u_res_fifo.u_write_pointer.count[8]",
+    "u_core.u_res_fifo.u_read_pointer.gray", "u_core.u_res_fifo.u_read_pointer.count[8]"]
+reason = "Gray-coded FIFO pointers and the lost-frame Gray count, one bit changing a cycle; synthesis merges each pointer's top Gray bit with the binary count's equal top bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.write_request", "u_core.u_regs.write_acknowledge",
+    "u_core.u_regs.status_request", "u_core.u_regs.status_acknowledge"]
+reason = "four-phase request and acknowledge levels of the register ring's write and status handshakes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and each clock domain releases it through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_pix_rx.restart_registered"]
+modes = ["func"]
+reason = "restart clears the pixel receiver through the pix_clk reset synchronizer, as rst_n does"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pix_rx.entry_store[*].word"]
+to = ["u_core.u_pix_rx.entry_d0", "u_core.u_pix_rx.entry_d1", "u_core.u_pix_rx.entry_kind"]
+reason = "pixel FIFO words, read on core_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_res_fifo.entry_store[*].word"]
+to = ["u_core.u_res_fifo.read_data"]
+reason = "result FIFO words, read on pix_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.status_snapshot"]
+to = ["u_core.u_regs.status_copy"]
+reason = "status word held on core_clk from the request until the acknowledge, taken on ring_clk behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.sat_level", "u_core.u_regs.min_modulation", "u_core.u_regs.agree_tolerance",
+    "u_core.u_regs.command"]
+to = ["u_core.u_regs.cfg_sat_level", "u_core.u_regs.cfg_min_modulation", "u_core.u_regs.cfg_agree_tolerance",
+    "u_core.u_regs.cmd_restart", "u_core.u_regs.cmd_bist_start", "u_core.u_regs.cmd_bist_abort",
+    "u_core.u_regs.clear_errors"]
+reason = "register writes held on ring_clk from the request until the acknowledge, taken on core_clk behind the synchronized write request"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/laager_func.sdc"]
