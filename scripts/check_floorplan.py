@@ -1,4 +1,4 @@
-"""Holds a placed database and the flow settings to the floorplan rules.
+"""Holds a placed database and the flow settings to the floorplan and scan chain rules.
 
     openroad -python -exit scripts/check_floorplan.py DATABASE.odb flow/config.mk
 """
@@ -29,6 +29,8 @@ PORT_EDGES = [
 # bottom edge in R0, so banks 0 and 3 face up and banks 2 and 1 face down.
 SRAM_ROWS = [("0", "MX"), ("2", "R0"), ("3", "MX"), ("1", "R0")]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+CHAIN_COUNT = 16
+SCAN_INPUTS = [f"pix_d0[{bit}]" for bit in range(8)] + [f"pix_d1[{bit}]" for bit in range(8)]
 
 results = []
 
@@ -222,5 +224,186 @@ for net in block.getNets():
         faults.append(f"{net.getName()} on {', '.join(sorted(above))}")
 report("routing layers", not faults,
        f"signals on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}, {routed} routed nets", faults)
+
+
+# Scan chains, traced from each scan input pad through the SCD pins and
+# lockup latches to a test mux. Repair buffers on a link are followed.
+def plain(name):
+    return name.replace("\\", "")
+
+
+def is_buffer(inst):
+    return re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()) is not None
+
+
+def is_first_stage(inst):
+    return re.search(r"\.stage1\$", inst.getName()) is not None
+
+
+def loads(net):
+    found = []
+    nets = [net]
+    while nets:
+        for iterm in nets.pop().getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if is_buffer(iterm.getInst()):
+                output = iterm.getInst().findITerm("X").getNet()
+                if output is not None:
+                    nets.append(output)
+            else:
+                found.append(iterm)
+    return found
+
+
+def source(net):
+    while True:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not is_buffer(drivers[0].getInst()):
+            return net, drivers
+        upstream = drivers[0].getInst().findITerm("A").getNet()
+        if upstream is None:
+            return net, drivers
+        net = upstream
+
+
+registers = [inst for inst in instances if inst.findITerm("SCD") is not None]
+lockups = [inst for inst in instances if re.fullmatch(r"scan_lockup_\d+_\d+", inst.getName())]
+test_muxes = {}
+for inst in instances:
+    match = re.fullmatch(r"result_select\[(\d+)\]\.u_res_d0\.u_cell", plain(inst.getName()))
+    if match:
+        test_muxes[inst.getName()] = int(match.group(1))
+link_pins = {inst.getName(): "SCD" for inst in registers}
+link_pins.update({inst.getName(): "D" for inst in lockups})
+link_pins.update({name: "A1" for name in test_muxes})
+
+
+def links(net):
+    return [iterm for iterm in loads(net)
+            if link_pins.get(iterm.getInst().getName()) == iterm.getMTerm().getName()]
+
+
+# A chain starts where a link is driven by neither a scan register nor a
+# lockup latch. Before stitching, every SCD takes its own register's Q.
+chain_cells = {inst.getName() for inst in registers + lockups}
+heads = {}
+open_links = []
+for inst in registers + lockups:
+    pin = inst.findITerm(link_pins[inst.getName()])
+    if pin.getNet() is None:
+        open_links.append(f"{plain(inst.getName())} {pin.getMTerm().getName()} open")
+        continue
+    net, drivers = source(pin.getNet())
+    if not any(driver.getInst().getName() in chain_cells for driver in drivers):
+        heads[net.getName()] = net
+
+scan_input_nets = {}
+for index, port_name in enumerate(SCAN_INPUTS):
+    port = block.findBTerm(port_name)
+    for iterm in port.getNet().getITerms() if port and port.getNet() else []:
+        core_side = iterm.getInst().findITerm("p2c")
+        if core_side is not None and core_side.getNet() is not None:
+            scan_input_nets[core_side.getNet().getName()] = index
+
+chains = []
+visits = {}
+for name, net in sorted(heads.items(), key=lambda item: scan_input_nets.get(item[0], CHAIN_COUNT)):
+    chain = {"head": name, "registers": [], "lockups": [], "end": None, "faults": []}
+    while True:
+        following = links(net)
+        if len(following) != 1:
+            after = plain(chain["registers"][-1].getName()) if chain["registers"] else plain(name)
+            targets = ", ".join(sorted(plain(iterm.getInst().getName()) for iterm in following))
+            chain["faults"].append(f"forks after {after} to {targets}" if following else
+                                   f"stops after {after}")
+            break
+        inst = following[0].getInst()
+        if inst.getName() in test_muxes:
+            chain["end"] = test_muxes[inst.getName()]
+            break
+        visits[inst.getName()] = visits.get(inst.getName(), 0) + 1
+        if visits[inst.getName()] > 1:
+            chain["faults"].append(f"reaches {plain(inst.getName())} again")
+            break
+        chain["lockups" if link_pins[inst.getName()] == "D" else "registers"].append(inst)
+        net = inst.findITerm("Q").getNet()
+        if net is None:
+            chain["faults"].append(f"stops at {plain(inst.getName())}, whose Q is open")
+            break
+    chains.append(chain)
+
+
+def chain_name(chain):
+    index = scan_input_nets.get(chain["head"])
+    return f"the chain from {SCAN_INPUTS[index] if index is not None else plain(chain['head'])}"
+
+
+lengths = [len(chain["registers"]) for chain in chains]
+lockup_count = sum(len(chain["lockups"]) for chain in chains)
+faults = []
+if len(chains) != CHAIN_COUNT:
+    faults.append(f"{len(chains)} chains where {CHAIN_COUNT} are planned")
+faults += [f"a chain without registers starts at {plain(chain['head'])}" for chain in chains
+           if not chain["registers"]]
+span = f" of {min(lengths)} to {max(lengths)} registers" if lengths else ""
+report("scan chain count", not faults,
+       f"{len(chains)} chains{span}, {lockup_count} lockup latches, {len(registers)} scan registers", faults)
+
+# Scan input on a pixel pad, scan output on its own test mux
+faults = []
+started = {}
+for chain in chains:
+    index = scan_input_nets.get(chain["head"])
+    if index is None:
+        faults.append(f"a chain starts on {plain(chain['head'])}, not on a scan input pad")
+        continue
+    started[index] = chain
+    if chain["end"] is None:
+        faults.append(f"{chain_name(chain)} {'; '.join(chain['faults'])}")
+    elif chain["end"] != index:
+        faults.append(f"{chain_name(chain)} ends on res_d0[{chain['end']}]")
+faults += [f"{port_name} starts no chain" for index, port_name in enumerate(SCAN_INPUTS)
+           if index not in started]
+report("scan chain ends", not faults and len(started) == CHAIN_COUNT,
+       f"{len(started)} chains from pix_d0[7:0] and pix_d1[7:0] to the res_d0[15:0] test muxes", faults)
+
+# Every scan register and lockup latch on exactly one chain
+faults = []
+missing = [inst for inst in registers + lockups if inst.getName() not in visits]
+if missing:
+    faults.append(f"{len(missing)} off every chain, first {plain(missing[0].getName())}")
+faults += open_links
+faults += [f"{plain(name)} reached {count} times" for name, count in visits.items() if count > 1]
+for index, chain in started.items():
+    faults += [f"{lockup.getName()} on chain {index}" for lockup in chain["lockups"]
+               if not lockup.getName().startswith(f"scan_lockup_{index}_")]
+report("scan chain coverage", not faults and bool(registers),
+       f"{len([inst for inst in registers if inst.getName() in visits])} of {len(registers)} scan registers "
+       f"and {len([inst for inst in lockups if inst.getName() in visits])} of {len(lockups)} lockup latches "
+       f"on one chain each", faults)
+
+# No chain ends on a synchronizer's first stage
+faults = [f"{chain_name(chain)} ends on {plain(chain['registers'][-1].getName())}"
+          for chain in chains if chain["registers"] and is_first_stage(chain["registers"][-1])]
+if not chains:
+    faults.append("no chains")
+report("scan chain last registers", not faults,
+       f"the last register of each of {len(chains)} chains", faults)
+
+# A first stage feeds the D and SCD of its second stage and nothing else
+first_stages = [inst for inst in registers if is_first_stage(inst)]
+faults = []
+for inst in first_stages:
+    net = inst.findITerm("Q").getNet()
+    pins = sorted((plain(iterm.getInst().getName()), iterm.getMTerm().getName())
+                  for iterm in (loads(net) if net else []))
+    if len(pins) != 2 or pins[0][0] != pins[1][0] or [pin for _, pin in pins] != ["D", "SCD"]:
+        feeds = ", ".join(" ".join(pin) for pin in pins) or "nothing"
+        faults.append(f"{plain(inst.getName())} feeds {feeds}")
+if not chains:
+    faults.append("no chains")
+report("synchronizer first stages", not faults and bool(first_stages),
+       f"loads of {len(first_stages)} first stages, only the D and SCD of their second stage", faults)
 
 sys.exit(0 if all(results) else 1)
