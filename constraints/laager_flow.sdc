@@ -8,10 +8,16 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
 # Test inputs. In shift mode scan_en has 30 ns of the 40 ns period and
-# test_mode is constant, so at the core period the flow gives them the whole
-# cycle. The early bound holds them to the tree's latency as in shift.
-set_input_delay -clock core_clk -max 0.0 [get_ports {test_mode scan_en}]
+# test_mode is constant, so the flow gives them 30 ns at the core period.
+# The early bound holds them to the tree's latency as in shift.
+set_input_delay -clock core_clk -max [expr {8.695 - 30.0}] [get_ports {test_mode scan_en}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {test_mode scan_en}]
+
+# rst_n reaches every register only through the reset bypass in test mode,
+# where shift gives it 30 ns. Its delay cells for shift removal would
+# otherwise fail the crossing bound on the bypass paths, which function
+# mode does not have.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports rst_n]
 
 # With test_mode free, core_clk also reaches the pixel-side and ring-side
 # registers through the clock muxes. Ports timed against pix_clk, res_clk or
@@ -24,6 +30,10 @@ set_false_path -from [get_ports ring_in] -to [get_clocks core_clk]
 set_false_path -from [get_clocks core_clk] -to [get_ports ring_out]
 # Same for the result outputs, which also carry the scan outputs
 set_false_path -from [get_clocks core_clk] -to [get_clocks res_clk]
+# In scan shift res_ready is timed against core_clk like every port, hold
+# included. The flow gives it back its hold check, so that the input pad's
+# delay cells cover shift, where route-1 missed hold by 3.44 ns.
+unset_path_exceptions -hold -from [get_ports res_ready]
 # With both corners in one session, the generated res_clk takes the slow
 # corner's latency while the data takes each corner's own, so the flow would
 # repair result paths that do not fail. The tree hook balances res_clk with

@@ -128,6 +128,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Antennas are repaired in the hook, with a margin
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
+# Slew and capacitance repair keeps 20% below Liberty's limits, since the
+# extracted wires came out longer than the estimates: route-1 had 74 slew
+# and 61 capacitance pins over at slow
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # Worst setup slack in ns with which detailed routing may start
 export LAAGER_ROUTE_SETUP_LIMIT = 0.3
 

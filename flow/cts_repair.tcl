@@ -8,6 +8,12 @@ read_sdc $::env(LAAGER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The core clock's groups balanced, and the test clock muxes fed from the
+# top tree's root, before any hold need is measured
+source flow/clock_balance.tcl
+estimate_parasitics -placement
+sta::find_timing -full_update
+
 # Inputs may change at their clock's edge at the pins (early bound 0 ns),
 # while the registers see that edge 2 to 4 ns later, through the pad, the
 # test clock muxes and the tree. Hold repair leaves the pads' nets alone, so
@@ -29,6 +35,7 @@ proc corner_slack { pin path_delay corner } {
 
 # Each cell is about 0.55 ns at slow and 0.23 ns at fast
 set cell_delay {slow 0.55 fast 0.23}
+set delay_cells {}
 foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
     if {[get_full_name $pad] in {pad_core_clk pad_pix_clk pad_ring_clk}} continue
     set output [get_pins -of_objects $pad -filter "direction == output"]
@@ -70,11 +77,16 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
         [$cell findITerm A] connect $net
         [$cell findITerm X] connect $next
         set loads [list [$cell findITerm A]]
-
-        # Setup repair would take them out again as needless buffers
-        $cell setDoNotTouch 1
+        lappend delay_cells $cell
     }
     puts [format "%s: %d delay cells" [get_full_name $pad] $count]
+}
+
+# Setup repair would take them out again as needless buffers. They join
+# the supplies first, since global_connect passes over dont_touch cells.
+global_connect
+foreach cell $delay_cells {
+    $cell setDoNotTouch 1
 }
 estimate_parasitics -placement
 
@@ -83,11 +95,12 @@ estimate_parasitics -placement
 # ahead of the res_clk pad matches the tree's latency to those registers at
 # the slow corner, so that the output budget counts from equal clocks.
 proc slow_arrival { pin } {
-    sta::worst_slack -max
     set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
     return [expr {[$path arrival] * 1e9}]
 }
 set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+sta::find_timing -full_update
 set result_clock_pins [get_pins -of_objects [get_cells {u_core.u_res_tx.res_*}] -filter "name == CLK"]
 set target 0.0
 foreach pin $result_clock_pins {
@@ -101,7 +114,10 @@ set x [expr {min(max($pad_x, [$core xMin]), [$core xMax] - 10000)}]
 set y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 10000)}]
 set inserted 0
 # res_clk stays 0.8 ns ahead of the registers, which the output hold at the
-# pins needs after routing, while setup keeps over 3 ns
+# pins needs after routing (-0.48 ns with equal arrivals, route-1), while
+# setup keeps about 2 ns. Timing is brought up to date in full after each
+# buffer: with incremental updates route-1's chain ended level with the
+# registers instead of 0.8 ns ahead of them.
 while {[slow_arrival pad_res_clk/c2p] < $target - 0.8 && $inserted < 40} {
     set net [$forward getNet]
     set name res_clk_delay_$inserted
@@ -115,10 +131,11 @@ while {[slow_arrival pad_res_clk/c2p] < $target - 0.8 && $inserted < 40} {
     [$buffer findITerm X] connect $next
     incr inserted
     estimate_parasitics -placement
+    sta::find_timing -full_update
 }
-unset_case_analysis [get_ports test_mode]
 puts [format "res_clk: %d buffers, %.3f ns at the pad against %.3f ns at the result registers" \
     $inserted [slow_arrival pad_res_clk/c2p] $target]
+unset_case_analysis [get_ports test_mode]
 
 detailed_placement
 estimate_parasitics -placement

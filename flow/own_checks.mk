@@ -6,7 +6,7 @@ OWN_CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 OWN_CHECKS_WORK    ?= build/own-checks
 OWN_CHECKS_RESULTS ?= build/laager/results/ihp-sg13g2/laager/base
 OWN_CHECKS_ODB     ?= $(OWN_CHECKS_RESULTS)/6_final.odb
-OWN_CHECKS_GDS     ?= $(OWN_CHECKS_RESULTS)/6_final.gds
+OWN_CHECKS_GDS     ?= $(OWN_CHECKS_RESULTS)/laager_chip.gds
 OWN_CHECKS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 OWN_CHECKS_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 

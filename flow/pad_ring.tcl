@@ -86,3 +86,30 @@ set pads [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]] $pads
 
 remove_io_rows
+
+# Each signal port's pin lies on the bond pad's TopMetal1, under its
+# TopMetal2 opening, since signals stay at or below TopMetal1. The supply
+# ports keep TopMetal2, where the grid meets the pads.
+set top_metal1 [[[ord::get_db] getTech] findLayer TopMetal1]
+set moved 0
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    foreach pin [$port getBPins] {
+        set boxes {}
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {$boxes eq ""} continue
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $port]
+        foreach box $boxes {
+            odb::dbBox_create $pin $top_metal1 {*}$box
+        }
+        $pin setPlacementStatus $status
+        incr moved
+    }
+}
+puts "Port pins moved to TopMetal1: $moved"

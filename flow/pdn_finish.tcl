@@ -11,7 +11,8 @@ set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
 set clearance [ord::microns_to_dbu 5.0]
 set margin [ord::microns_to_dbu 5.0]
-set widest [ord::microns_to_dbu 40.0]
+# Wider TopMetal lines need slits (Slt.c.TM1 and Slt.c.TM2)
+set widest [ord::microns_to_dbu 30.0]
 set narrowest [ord::microns_to_dbu 10.0]
 
 # A TopVia2 array filling a rectangle, made once for each size
@@ -58,7 +59,55 @@ proc overlap { a b } {
         [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
 }
 
+# The array keeps clear of the grid's own TopVia2 arrays, which the ring
+# already has where some straps cross it. Overlapping arrays gave merged
+# cuts and cut spacing faults (TV2.a, TV2.b) in route-1.
 proc add_via { swire box } {
+    lassign $box x0 y0 x1 y1
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set low [lindex $box $axis]
+    set high [lindex $box [expr {$axis + 2}]]
+    set keep [ord::microns_to_dbu 1.1]
+    set blocked {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach other [$net getSWires] {
+            foreach via_box [$other getWires] {
+                if {![$via_box isVia]} continue
+                set via [$via_box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$via_box getTechVia]
+                }
+                if {[[$via getTopLayer] getName] ne "TopMetal2"} continue
+                set shape [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+                if {[lindex $shape 2] + $keep <= $x0 || [lindex $shape 0] - $keep >= $x1
+                    || [lindex $shape 3] + $keep <= $y0 || [lindex $shape 1] - $keep >= $y1} continue
+                lappend blocked [list [expr {[lindex $shape $axis] - $keep}] \
+                    [expr {[lindex $shape [expr {$axis + 2}]] + $keep}]]
+            }
+        }
+    }
+    set best_low 0
+    set best_high 0
+    set start $low
+    foreach interval [concat [lsort -integer -index 0 $blocked] [list [list $high $high]]] {
+        lassign $interval block_low block_high
+        set end [expr {min($block_low, $high)}]
+        if {$end - $start > $best_high - $best_low} {
+            set best_low $start
+            set best_high $end
+        }
+        set start [expr {max($start, $block_high)}]
+    }
+    if {$best_high - $best_low < [ord::microns_to_dbu 3.0]} {
+        puts "Supply strap via at [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] left to the grid's own"
+        return
+    }
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set best_low [expr {($best_low + $grid - 1) / $grid * $grid}]
+    set best_high [expr {$best_high / $grid * $grid}]
+    lset box $axis $best_low
+    lset box [expr {$axis + 2}] $best_high
     lassign $box x0 y0 x1 y1
     set via [topvia2 [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
     odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE

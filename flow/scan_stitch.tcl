@@ -96,10 +96,13 @@ proc chain_order { domain entries } {
     return $registers
 }
 
-# The core clock's domain fills the chains. Each other domain heads a chain
-# of its own behind a lockup latch, so that every chain ends on a core_clk
-# register, whose path to the result pads exists only in test mode.
-set heads {}
+# The core clock's domain fills the chains. The pixel clock's registers are
+# cut into one piece for each chain, and each chain starts with its piece,
+# so that in function the path from the scan input's pixel pad is one of
+# pix_clk, the clock that the pad is timed against. Any other domain follows
+# a pixel piece. A lockup latch stands where a chain changes domain, and
+# every chain ends on a core_clk register, whose path to the result pads
+# exists only in test mode.
 foreach domain [array names domain_registers] {
     puts [format "Scan domain %s: %d registers" [lindex $domain 0] [llength $domain_registers($domain)]]
 }
@@ -110,13 +113,47 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
 if {![info exists domain_registers($pad_core_clk)]} {
     utl::error FLW 154 "No scan registers on the core_clk pad"
 }
+set pix_domain ""
+set other_domains {}
 foreach domain [lsort [array names domain_registers]] {
-    if {$domain ne $pad_core_clk} {
-        lappend heads [chain_order $domain $domain_registers($domain)]
+    if {$domain eq $pad_core_clk} continue
+    if {[string match *pix_clock_mux* [lindex $domain 0]] && [lindex $domain 1] == 0} {
+        set pix_domain $domain
+    } else {
+        lappend other_domains $domain
     }
 }
-if {[llength $heads] > $chain_count} {
-    utl::error FLW 155 "[llength $heads] clock domains for $chain_count chains"
+if {$pix_domain eq ""} {
+    utl::error FLW 157 "No scan registers behind the pixel clock mux"
+}
+if {[llength $other_domains] > $chain_count} {
+    utl::error FLW 155 "[llength $other_domains] further clock domains for $chain_count chains"
+}
+
+# Pieces of equal length, none ending on a synchronizer's first stage,
+# whose only load must stay its second stage
+set pix_registers [chain_order $pix_domain $domain_registers($pix_domain)]
+set pix_count [llength $pix_registers]
+set heads {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set end [expr {($pix_count * ($chain + 1)) / $chain_count - 1}]
+    if {$chain == $chain_count - 1} {
+        set end [expr {$pix_count - 1}]
+    }
+    while {$end < $pix_count - 1 && [regexp {\.stage1\$} [[lindex $pix_registers $end 1] getName]]} {
+        incr end
+    }
+    if {$end < $start} {
+        utl::error FLW 158 "Pixel piece $chain of the scan chains is empty"
+    }
+    lappend heads [lrange $pix_registers $start $end]
+    set start [expr {$end + 1}]
+}
+set chain 0
+foreach domain $other_domains {
+    lset heads $chain [concat [lindex $heads $chain] [chain_order $domain $domain_registers($domain)]]
+    incr chain
 }
 set core_registers [chain_order $pad_core_clk $domain_registers($pad_core_clk)]
 

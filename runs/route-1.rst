@@ -96,3 +96,47 @@ gives its clock layer range to every clock net that drives no register.
 Not run on this database: the DRC and LVS decks, gate-level simulation,
 equivalence, structure and crossings. The fill density of Activ and Metal1
 is unchecked.
+
+Logic and deck checks on route-1
+--------------------------------
+
+``signoff run signoff/laager.toml -D work=build/flow-p2/run2 --only
+gatesim,size,equiv,rtl,structure,crossings,drc,lvs,goals -j 6`` ran next on
+the same database, at commit 1618fee with the configuration of that time. It
+took about 60 minutes, most of it DRC (3,396 s), LVS (1,274 s) and the RTL
+comparison (1,428 s).
+
+.. code-block:: text
+
+   PASS  size        synth_cells=49460
+   PASS  structure   7 of 7
+   PASS  equiv       6 of 6 (scan_en = 0; the res_d0 test-mux outputs not compared)
+   PASS  gatesim     24 of 24 (synthesized and final netlists)
+   PASS  lvs         23 of 23
+   PASS  rtl         6 of 6
+   FAIL  crossings   6290 crossings with no [[crossing]] entry
+   FAIL  drc         3 of 14 items
+   ERROR goals       no bench figure in a run without the bench
+
+The crossings were then listed in ``signoff/laager.toml`` (commit 761240c),
+and ``--only crossings`` on the same database passed 13 of 13. The DRC
+faults:
+
+.. code-block:: text
+
+   AFil.g     min global Activ density 35%              (fill ran without Activ)
+   GFil.g     min global GatPoly density 15%            (same)
+   M2.j       min global Metal2 density 35%
+   M2Fil.h    Metal2 coverage 25% in 800 x 800 um       11 windows
+   M3Fil.h .. M5Fil.h                                   6 windows each
+   Slt.c.TM1  TopMetal1 wider than 30 um without slits  3 supply straps
+   Slt.c.TM2  TopMetal2 wider than 30 um without slits  7 supply straps
+   TV2.a/b    TopVia2 width and space                   60 cuts each
+
+The slit faults are the 40 um straps from the supply pads to the core ring.
+The TopVia2 faults are where a strap's via array overlaps the grid's own
+array at a TopMetal2 stripe's end on the ring, which merges cuts. Both are
+fixed in ``flow/pdn_finish.tcl`` after this run (30 um straps, and arrays
+kept 1.1 um from the grid's). The density faults need a fill of Activ and
+GatPoly and a denser metal fill than the kit's fill script with its Activ
+step left out.
