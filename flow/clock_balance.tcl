@@ -63,7 +63,9 @@ proc clock_sinks_below { iterm } {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set output ""
-    if {[string match sg13g2_*lgcp_* $master]} {
+    if {[string match sg13g2_mux2_* $master] && [info exists ::through_muxes]} {
+        set output [$inst findITerm X]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
         set output [$inst findITerm GCLK]
     } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
         set output [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
@@ -282,6 +284,27 @@ for {set round 1} {$round <= 2} {incr round} {
     puts [format "Clock balance round %d: target %.3f ns over %d groups, %d buffers" \
         $round $target [llength $groups] $inserted]
 }
+
+# In test mode the pixel and ring registers take core_clk through their
+# muxes. A chain ahead of each mux's test input brings them to the target
+# too, since their own trees are shallower than the core clock's groups.
+set_case_analysis 1 [get_ports test_mode]
+set ::through_muxes 1
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    sta::find_timing -full_update
+    foreach sink [top_tree_sinks $core_net] {
+        if {![string match sg13g2_mux2_* [[[$sink getInst] getMaster] getName]]} continue
+        set mean [mean_arrival [clock_sinks_below $sink]]
+        set chain [expr {int(floor(($target - $mean) / $::balance_step + 0.5))}]
+        puts [format "Clock balance in test mode: %s, mean %.3f ns, %d buffers" [pin_name $sink] $mean $chain]
+        if {$chain > 0} {
+            insert_chain $sink $chain test${round}_[[$sink getInst] getId]
+        }
+    }
+}
+unset ::through_muxes
+set_case_analysis 0 [get_ports test_mode]
 
 estimate_parasitics -placement
 sta::find_timing -full_update
