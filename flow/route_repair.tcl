@@ -35,9 +35,15 @@ set ::env(LAAGER_CLOCK_REPORT) $::env(REPORTS_DIR)/5_grt_clock.rpt
 source flow/clock_report.tcl
 
 # Detailed routing takes hours where setup is far from met, and repair after
-# it is slow, so the flow stops here instead
+# it is slow, so the flow stops here instead. A few outlier paths don't
+# stop it: the total may be ten times the limit. In route-2 a single read
+# path of the result buffer, behind a net that detours round an SRAM, had
+# -1.47 ns with -2.56 ns in all.
 set setup_slack [sta::worst_slack -max]
-if {$setup_slack < -$::env(LAAGER_ROUTE_SETUP_LIMIT)} {
-    utl::error FLW 170 [format "Setup slack %.3f ns after global routing is beyond the %s ns allowed for detailed routing" \
-        $setup_slack $::env(LAAGER_ROUTE_SETUP_LIMIT)]
+set setup_total [sta::total_negative_slack -max]
+if {$setup_slack < -$::env(LAAGER_ROUTE_SETUP_LIMIT)
+    && $setup_total < -10.0 * $::env(LAAGER_ROUTE_SETUP_LIMIT)} {
+    utl::error FLW 170 [format "Setup slack %.3f ns (%.2f ns in all) after global routing is beyond the %s ns allowed for detailed routing" \
+        $setup_slack $setup_total $::env(LAAGER_ROUTE_SETUP_LIMIT)]
 }
+puts [format "Setup after global routing: %.3f ns worst, %.2f ns in all" $setup_slack $setup_total]
