@@ -33,7 +33,7 @@ for index in list(layout.layer_indexes()):
         labels += 1
     print(f"{len(texts)} labels on {METALS[info.layer]} {info.layer}/{info.datatype}")
 if labels == 0:
-    raise SystemExit("no pin labels found in the top cell")
+    raise RuntimeError("no pin labels found in the top cell")
 
 layout.write(output)  # noqa: F821
 print(f"{labels} labels on the text datatype, {copied} of them copied there")
