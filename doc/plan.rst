@@ -275,8 +275,10 @@ south edge with its five supply pads. The core bound is the core plus
 The die is therefore about 2.5 x 2.7 mm (width x height), set by the north pads
 and the core in width and by the core in height. With one lane it is about
 2.5 x 2.55 mm, where the pads set both sides and the core sits inside with a
-gap. The outline is fixed at RTL freeze from the placed cell area. Until then
-every figure in this section is a plan figure.
+gap. The figures above are the plan's. At RTL freeze the outline was fixed
+from the placed cell area of the two-lane design: a core of 1,779.84 x
+1,939.14 um in a die of 2,510 x 2,680 um, where the placed cells (1,104,534
+um2 with scan and repair) take 52.0% of the free core (run ``route-2``).
 
 The SRAMs stay in R0 or MX, because their pins are on Metal2, which runs
 vertically. They form four rows of two, A banks on the west and B banks on the

@@ -88,3 +88,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - not routed
      -
      - this row
+   * - ``route-2``
+     - ff82f5d to 646229e
+     - frozen outline to a sealed and filled GDS, ``make signoff``
+     - -2.31 (sign-off)
+     - -13.83 (sign-off)
+     - -1.12 (sign-off, shift)
+     - 0
+     - 0 (router); deck clean
+     - 66,127 cells, 1.328 mm2, 73.3% of the core with SRAMs
+     - ``route-2.rst``
