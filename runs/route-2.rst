@@ -107,6 +107,11 @@ Sign-off
    N/A   rebuilt, frozen, levels, faults, record (19 figures written to runs/signoff.csv)
    SIGNOFF FAIL laager (not signed off): 25 passed; failed: routing; open: slack, clocks, electrical
 
+With route-2's misses in the pending list in place of route-1's, ``signoff
+run signoff/laager.toml --only routing,slack,clocks,electrical -j 4`` on the
+same database at e71ce9f gave routing PASS (6 of 6) and slack, clocks and
+electrical OPEN.
+
 The failing items of slack, clocks and electrical:
 
 .. code-block:: text
