@@ -113,3 +113,9 @@ load_ff = 5000
 figure = "decode_lane_cycles"
 value = "bench_decode_cycles * bench_decode_lanes"
 max = 2056
+
+# Outline fixed at RTL freeze: the core at 52% of the area that SRAMs and
+# halos leave free (1,779.84 x 1,939.14 um) in a 2,510 x 2,680 um die
+[[goal]]
+figure = "die_area_um2"
+max = 6726800
