@@ -169,9 +169,12 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
        and ``res_clk`` gains no edge, because the input level shifters work
        on the core supply. The 30 mA drivers do ring at about 300 MHz:
        falling data settle 3.91 ns after ``res_clk`` at the fast corner,
-       inside the 5.0 ns budget with 1.09 ns left. 16 mA pads would settle
-       within 0.46 ns at every corner and still meet the budget, so the pad
-       strength is a choice for the pad map's freeze.
+       inside the 5.0 ns budget with 1.09 ns left. The result port
+       therefore uses 16 mA pads (``res_clk`` too), whose data settle within
+       0.46 ns at every corner. Their Liberty delay into 5 pF at slow is
+       3.43 / 3.25 ns against 3.56 / 3.44 ns, and the output budget sees only
+       the rise-to-fall difference (0.18 ns). 4 mA pads are ruled out by
+       their 7.22 ns transition at slow.
      - ``tests/sso/run.sh`` (ngspice, three corners, fails on a quiet-input
        glitch over 10% of VDD or an extra ``res_clk`` edge)
 

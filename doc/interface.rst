@@ -10,8 +10,9 @@ registers. How it is built is in the Laager-SLD implementation plan.
 Ports
 -----
 
-Every signal port has its own pad. Pads on the result bus are 30 mA output
-pads, every input is a plain input pad.
+Every signal port has its own pad. The result bus (``res_clk``, ``res_d0``,
+``res_d1`` and ``res_valid``) uses 16 mA output pads, ``ring_out`` a 30 mA
+output pad, and every input is a plain input pad.
 
 .. list-table::
    :header-rows: 1

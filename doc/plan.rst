@@ -312,8 +312,9 @@ asterisk marks the spine's centre, where the core clock trunk ends. In each
 channel the bank ports sit along the SRAM pins and the lanes near the spine,
 so a channel wire from a bank port to its lane is at most about 0.9 mm.
 
-Every signal port has its own pad. Inputs use ``sg13g2_IOPadIn``, outputs
-``sg13g2_IOPadOut30mA``.
+Every signal port has its own pad. Inputs use ``sg13g2_IOPadIn``. The result
+port (``res_clk``, ``res_d0``, ``res_d1``, ``res_valid``) uses
+``sg13g2_IOPadOut16mA`` and ``ring_out`` uses ``sg13g2_IOPadOut30mA``.
 
 .. list-table::
    :header-rows: 1
@@ -344,8 +345,40 @@ Every signal port has its own pad. Inputs use ``sg13g2_IOPadIn``, outputs
 That is 84 pads, 70 for signals, ten for the core supply and four for the pad
 ring. The order along each edge is set by the floorplan script in ``flow/``.
 The 36 result data pads can switch together while the pad ring has only two
-IOVSS pads, and the ground bounce that this gives has not been simulated yet
-(*Laager-SLD design review*, R17).
+IOVSS pads (*Laager-SLD design review*, R17). We take the weakest pad that
+meets the result budget at slow into the 5 pF board load. The transistor-level
+run of the whole ring (``tests/sso``) gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - Liberty delay into 5 pF at slow, rise / fall
+     - transition at slow
+     - data valid after ``res_clk`` at the pin, worst corner
+     - IOVDD overshoot at fast
+   * - 30 mA
+     - 3.56 / 3.44 ns
+     - 1.55 / 1.85 ns
+     - 3.91 ns (fast, ringing near 300 MHz)
+     - 1.99 V
+   * - 16 mA
+     - 3.43 / 3.25 ns
+     - 2.08 / 2.02 ns
+     - 0.46 ns
+     - 1.04 V
+   * - 4 mA
+     - 5.33 / 5.29 ns
+     - 7.22 ns
+     - not run, the transition exceeds half the ``res_clk`` period
+     -
+
+Because ``res_clk`` leaves through the same pad type as the data, the output
+budget sees only the difference between the pad's rise and fall delays, 0.18 ns
+for 16 mA against 0.12 ns for 30 mA. The 16 mA pad therefore fits the 5.0 ns
+output delay with 0.06 ns less margin than the 30 mA pad, damps the ringing and halves the overshoot,
+so the result port uses it. ``ring_out`` runs at 20 MHz with a 22 ns budget and
+keeps the 30 mA pad.
 
 Clocking
 --------
@@ -391,7 +424,7 @@ is 1 and ``core_clk`` runs at 25 MHz. Test clock muxes at the roots of the
 clock gates are held open and the reset synchronizers are bypassed. ``scan_en``
 is left free in the constraints, so both shift and capture paths are timed.
 
-``res_clk`` is ``pix_clk`` forwarded through the same kind of 30 mA pad as the
+``res_clk`` is ``pix_clk`` forwarded through the same kind of 16 mA pad as the
 results and from the same branch of the ``pix_clk`` tree as the ``res_tx``
 output registers, so the pad delays cancel in the output budget. The
 ``pix_clk`` tree has a short branch at the west edge for the capture registers

@@ -52,11 +52,11 @@ modes = ["func"]
 driver = "sg13g2_buf_4"
 optional = true
 
-# The board load of 5 pF lies above the pads' own Liberty limit (2.63 pF at
-# slow) but inside their delay tables, which reach 30 pF
+# The board load of 5 pF lies above the pads' own Liberty limit (2.10 pF for
+# 16 mA, 2.63 pF for 30 mA at slow) but inside their delay tables
 [[timing.macro_pin]]
 name = ["pad_res_*/pad", "pad_ring_out/pad"]
-reason = "5 pF board load on 30 mA output pads, inside the pad's delay tables, above its max_capacitance"
+reason = "5 pF board load on the 16 mA result pads and the 30 mA ring_out pad, inside the pad's delay tables, above its max_capacitance"
 
 # The kit's SRAM Liberty gives A_DOUT's max_capacitance in farads in a file whose
 # unit is the picofarad, so no load can meet it
