@@ -391,141 +391,243 @@ nothing.
 Registers
 ~~~~~~~~~
 
+Every register is 16 bits wide. Bits above a register's fields read as 0 and
+are ignored when written. A ``read`` register ignores writes, a ``write``
+register acts on each write and reads as 0, and a ``read, write`` register
+returns the last value written to it. The reset values are those after
+``rst_n``. ``CONTROL.RESTART`` changes no register, though ``STATUS`` follows
+the blocks that it restarts.
+
 .. list-table::
    :header-rows: 1
 
    * - address
      - name
+     - bits
      - access
      - reset
      - content
    * - 0x00
      - ``CHIP_ID``
+     - 15:0
      - read
      - 0x51D0
      - fixed identifier
    * - 0x01
      - ``CONTROL``
+     - 3:0
      - write
      - 0
-     - commands, see below; reads 0
+     - commands, see below
    * - 0x02
      - ``MIN_MODULATION``
+     - 9:0
      - read, write
      - 16
-     - bits 9:0, smallest modulation of a valid projector
+     - smallest modulation of a valid projector, compared with the signed
+       ``modulation`` field
    * - 0x03
      - ``AGREE_TOLERANCE``
+     - 15:0
      - read, write
      - 64
-     - bits 15:0, largest difference of two phases that are averaged
+     - largest difference of two phases that are averaged
    * - 0x04
      - ``SAT_LEVEL``
+     - 9:0
      - read, write
      - 1020
-     - bits 9:0, pixel value that counts as saturated
+     - pixel value from which a pixel counts as saturated
    * - 0x05
      - ``CONFIG``
+     - 15:0
      - read
-     - build
-     - bits 3:0 decode lanes, bits 15:4 result buffer entries
+     - 0x0A02
+     - build settings, see below
    * - 0x08
      - ``STATUS``
+     - 6:0
      - read
      - 0
-     - state, see below
+     - state of the chip, see below
    * - 0x09
      - ``ERRORS``
+     - 6:0
      - read
      - 0
      - sticky error flags, see below
    * - 0x0A
      - ``FRAME_ERROR_COUNT``
+     - 15:0
      - read
      - 0
      - frame errors, saturating at 65,535
    * - 0x0B
      - ``DROP_COUNT``
+     - 15:0
      - read
      - 0
      - dropped sequence starts, saturating at 65,535
    * - 0x0C
      - ``WINDOW_COUNT``
+     - 15:0
      - read
      - 0
-     - windows written into the result buffer, modulo 65,536
+     - windows written into the result buffer, decoded and source-0 windows
+       alike, modulo 65,536
    * - 0x0D
      - ``BIST_FAIL``
+     - 7:0
      - read
      - 0
-     - bits 7:0, one per bank, bit 0 for A0 up to bit 3 for A3 and bit 4
-       for B0 up to bit 7 for B3, set on a miscompare in the last BIST run
+     - one bit per bank, bit 0 for A0 up to bit 3 for A3 and bit 4 for B0 up
+       to bit 7 for B3, set on a miscompare in the last BIST run
    * - 0x0E
      - ``PASS_CYCLES``
+     - 15:0
      - read
      - 0
-     - core cycles of the last decode pass, from its first read to its last
-       clear write, both counted, saturating at 65,535
+     - core cycles of the last decode pass that ended normally, from its
+       first read to its last clear write, both counted, saturating at
+       65,535
    * - 0x0F
      - ``RESULT_PEAK``
+     - 7:0
      - read
      - 0
-     - bits 7:0, the most result pairs held in the result buffer during the
-       last decode pass
+     - the most result pairs held in the result buffer from the start of the
+       last decode pass until its window was complete in the buffer
 
-``CONTROL`` bits act once when written with 1:
+Addresses 0x06, 0x07 and 0x10 to 0x7F are not in the map. A pass without a
+stall reads 1,027 in ``PASS_CYCLES`` with two decode lanes. ``RESULT_PEAK``
+is updated while a pass runs, so a read during a pass gives the peak so far.
+
+``CONTROL`` bits act once for each write that has them at 1, when the write
+reaches the core. One write can carry several commands (see `Where requests
+meet`_). Bits 15:4 are ignored.
 
 .. list-table::
    :header-rows: 1
 
    * - bit
      - command
+     - effect
    * - 0
-     - ``RESTART``, see `Resets`_
+     - ``RESTART``
+     - restarts the pixel path, the sequencer, the lanes and memory BIST,
+       see `Resets`_
    * - 1
      - ``BIST_START``
+     - starts memory BIST while no sequence is active and no decode pass is
+       running or waiting, otherwise sets ``ERRORS.BIST_REFUSED``. Ignored
+       while BIST runs
    * - 2
      - ``BIST_ABORT``
+     - ends a running BIST early, with ``STATUS.BIST_ABORTED``. Ignored when
+       BIST is not running
    * - 3
-     - ``CLEAR_ERRORS``, clears ``ERRORS``, ``FRAME_ERROR_COUNT`` and
-       ``DROP_COUNT``
+     - ``CLEAR_ERRORS``
+     - clears ``ERRORS``, ``FRAME_ERROR_COUNT`` and ``DROP_COUNT``
 
-``STATUS`` and ``ERRORS`` bits:
+``CONFIG`` describes the build and never changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 3:0
+     - decode lanes
+     - 2 (1 in the one-lane build)
+   * - 15:4
+     - result buffer entries
+     - 160 (16 in the one-lane build)
+
+``STATUS`` bits are levels. Bits 3 to 5 describe the last BIST run and are
+cleared when the next run starts.
 
 .. list-table::
    :header-rows: 1
 
    * - bit
-     - ``STATUS``
-     - ``ERRORS``
+     - field
+     - 1 while
    * - 0
-     - ``SEQUENCE_ACTIVE``, frames of an accepted sequence are arriving
-     - ``FRAME_ERROR``
+     - ``SEQUENCE_ACTIVE``
+     - frames of an accepted sequence are arriving, from the start until the
+       30th frame ends, a restart, or a start that finds 255 windows owed
    * - 1
-     - ``PASS_ACTIVE``, a decode pass is running or waiting
-     - ``SEQUENCE_DROPPED``
+     - ``PASS_ACTIVE``
+     - a decode pass is waiting or running, from the end of the 30th frame of
+       a good sequence until just after its last clear write, or a
+       restart
    * - 2
      - ``BIST_RUNNING``
-     - ``STRAY_FRAME``
+     - BIST runs, from an accepted ``BIST_START`` until the run has ended or
+       has been aborted
    * - 3
-     - ``BIST_DONE``, the last BIST run has ended
-     - ``BIST_REFUSED``
+     - ``BIST_DONE``
+     - the last BIST run has ended, normally or aborted
    * - 4
-     - ``BIST_PASS``, it ended with no miscompare and was not aborted
-     - ``WINDOW_OVERFLOW``
+     - ``BIST_PASS``
+     - the last BIST run ended with no miscompare and was not aborted
    * - 5
      - ``BIST_ABORTED``
-     - ``RING_OVERRUN``
+     - the last BIST run was aborted by ``BIST_ABORT`` or a restart
    * - 6
-     - ``WINDOWS_OWED``, the result port still owes a window
+     - ``WINDOWS_OWED``
+     - the result port still owes at least one window
+
+``ERRORS`` bits are set by the events below and stay set until
+``CLEAR_ERRORS`` or ``rst_n``. A restart keeps them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - flag
+     - set by
+   * - 0
+     - ``FRAME_ERROR``
+     - a frame of an accepted sequence that does not hold exactly 2,048
+       pixels, or lost a pair at a full pixel FIFO
+   * - 1
+     - ``SEQUENCE_DROPPED``
+     - a sequence start dropped because the decode pass before it has not
+       ended
+   * - 2
+     - ``STRAY_FRAME``
+     - the end of a frame that no accepted sequence takes
+   * - 3
+     - ``BIST_REFUSED``
+     - ``BIST_START`` while a sequence is active or a decode pass is running
+       or waiting
+   * - 4
+     - ``WINDOW_OVERFLOW``
+     - a sequence start while 255 windows are owed
+   * - 5
+     - ``RING_OVERRUN``
+     - a ring write that arrived while the write before it was still crossing
+       into the core
+   * - 6
      - ``PIXEL_OVERFLOW``
+     - a pixel pair lost at a full pixel FIFO
 
 Registers that the ring writes live on the ring side and are copied into the
 core through a request and acknowledge handshake, which takes well under 1 us.
 A write that arrives while the one before is still crossing is not done and
 sets ``ERRORS.RING_OVERRUN``. That only happens with ``core_clk`` stopped,
-since frames are at least 32 ring cycles apart. Status, errors and counts are
-copied back to the ring side continuously, at most 1 us old when read.
+since frames are at least 32 ring cycles apart. A read of ``MIN_MODULATION``,
+``AGREE_TOLERANCE`` or ``SAT_LEVEL`` returns the ring-side value, which is the
+value written even before it has reached the core.
+
+``CHIP_ID``, ``CONFIG`` and ``ERRORS.RING_OVERRUN`` are also read on the ring
+side as they are. Every other status, error and count bit is kept in the core
+and copied back to the ring side continuously, at most 1 us old when read.
+``CLEAR_ERRORS`` therefore clears ``RING_OVERRUN`` as soon as its frame is
+taken, and the other flags and the counters once the command has reached the
+core. An error event in the cycle of the clear is kept.
 
 Memory BIST
 -----------
