@@ -98,8 +98,9 @@ the board's clock jitter at the pins must stay within that. The core clock
 enters at the south-west corner, where the previous part's board has it, and
 its trunk runs from that pad into the core.
 
-``res_clk`` is the ``pix_clk`` pad's output driven straight into a 16 mA output
-pad, so it runs whenever ``pix_clk`` runs, in reset and in test mode too. In
+``res_clk`` is taken from the ``pix_clk`` input pad and leaves through a 16 mA
+output pad, so it runs whenever ``pix_clk`` runs, in reset and in test mode
+too. In
 test mode ``pix_clk`` and ``ring_clk`` are not used, since every register runs
 on ``core_clk``.
 
