@@ -25,10 +25,13 @@ own-checks:
 	grep -h '^[a-z_0-9]*: \(PASS\|FAIL\)' $(foreach check,$(OWN_CHECKS),$(OWN_CHECKS_WORK)/$(check).log); \
 	exit $$status
 
+# Corner and mode sessions that the clock check runs at once
+OWN_CHECKS_CLOCK_JOBS ?= 4
+
 check-clock:
 	@mkdir -p $(OWN_CHECKS_WORK)
-	set -o pipefail; python3 scripts/check_clock.py $(OWN_CHECKS_ODB) $(OWN_CHECKS_WORK)/clock \
-	    | tee $(OWN_CHECKS_WORK)/$@.log
+	set -o pipefail; python3 scripts/check_clock.py -j $(OWN_CHECKS_CLOCK_JOBS) $(OWN_CHECKS_ODB) \
+	    $(OWN_CHECKS_WORK)/clock | tee $(OWN_CHECKS_WORK)/$@.log
 
 check-power-grid: $(OWN_CHECKS_WORK)/activity/decode_pass.vcd
 	set -o pipefail; $(OWN_CHECKS_OPENROAD) -python scripts/check_power_grid.py $(OWN_CHECKS_ODB) $< \
@@ -90,7 +93,16 @@ check-clock-bad:
 	@mkdir -p $(OWN_CHECKS_BAD)
 	LAAGER_DB=$(OWN_CHECKS_ODB) LAAGER_BAD_DB=$(OWN_CHECKS_BAD)/clock.odb \
 	    $(OWN_CHECKS_OPENROAD) tests/cases/own_checks/clock_damage.tcl
-	python3 scripts/check_clock.py $(OWN_CHECKS_BAD)/clock.odb $(OWN_CHECKS_BAD)/clock
+	LAAGER_DB=$(OWN_CHECKS_ODB) LAAGER_BAD_DB=$(OWN_CHECKS_BAD)/clock_layers.odb \
+	    $(OWN_CHECKS_OPENROAD) tests/cases/own_checks/clock_trunk_layers.tcl
+	# Caught only when the damaged tree fails and the lower-layer trunk fails its own key
+	status=0; \
+	python3 scripts/check_clock.py -j $(OWN_CHECKS_CLOCK_JOBS) $(OWN_CHECKS_BAD)/clock.odb \
+	    $(OWN_CHECKS_BAD)/clock || status=1; \
+	python3 scripts/check_clock.py -j $(OWN_CHECKS_CLOCK_JOBS) $(OWN_CHECKS_BAD)/clock_layers.odb \
+	    $(OWN_CHECKS_BAD)/clock_layers | tee $(OWN_CHECKS_BAD)/clock_layers.log; \
+	grep -q '^clock_trunk: FAIL.* away from its ends' $(OWN_CHECKS_BAD)/clock_layers.log || status=0; \
+	exit $$status
 
 check-power-grid-bad: $(OWN_CHECKS_WORK)/activity/decode_pass.vcd
 	@mkdir -p $(OWN_CHECKS_BAD)
