@@ -5,7 +5,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/laager.toml
 
 help:
-	@echo "make cases | test-model | units | bench | synth | floorplan | place | check-floorplan | early | ci"
+	@echo "make cases | test-model | units | bench | synth | floorplan | place | check-floorplan | early | ci | handoff"
 
 # Reference model and vectors
 cases:
@@ -29,6 +29,7 @@ signoff-function:
 -include flow/Makefile.flow
 -include flow/own_checks.mk
 -include flow/gate_checks.mk
+-include flow/handoff.mk
 
 # Early sign-off on the placed database: constraints, crossings bounds and taps
 early: $(LAAGER_STAMPS)/place.done
