@@ -10,8 +10,9 @@ pin that the clock reaches, and its arrival is the late arrival of a rising
 edge with the SDC's derates, counted from the pad pin of the clock's pad. The
 trunk is the chain of single-load nets from the core_clk pad. Each must have a
 non-default rule wider than the default width and run on TopMetal1 or Metal5,
-apart from the via stacks within END_ZONE_UM of its own pins. The report goes
-to WORK_FOLDER/clock_report.txt.
+apart from the via stacks within END_ZONE_UM of its own pins. A trunk that is
+not routed yet fails, since its layers can't be judged. The report goes to
+WORK_FOLDER/clock_report.txt.
 """
 
 import concurrent.futures
@@ -238,6 +239,8 @@ def trunk(block):
             break
         if not wide:
             faults.append(f"{net.getName()} has no wide rule")
+        if not shapes:
+            faults.append(f"{net.getName()} is not routed, so its layers can't be judged")
         if stray:
             parts = [f"{stray[layer]:.0f} um on {layer}" for layer in sorted(stray)]
             faults.append(f"{net.getName()} runs {', '.join(parts)} away from its ends, with {stray_vias} "
@@ -258,9 +261,9 @@ def spread(arrivals):
 def write_report(path, database, results, trunk_report):
     lines = [f"Clock report of {database}", ""]
     first = next(iter(results.values()))
-    lines += [f"Arrivals are late arrivals of a rising edge with the SDC's derates, on {first['parasitics']}",
-              "parasitics at nominal RC, counted from each clock's own pad pin. A sink is a register clock pin",
-              "or an SRAM clock pin.", ""]
+    parasitics = "extracted parasitics at nominal RC" if first["parasitics"] == "extracted" else "placement estimates"
+    lines += [f"Arrivals are late arrivals of a rising edge with the SDC's derates, on {parasitics},",
+              "counted from each clock's own pad pin. A sink is a register clock pin or an SRAM clock pin.", ""]
 
     # core_clk by corner and mode
     lines += [f"{CLOCK} from {first['pad']}/pad", ""]
@@ -338,7 +341,7 @@ def write_report(path, database, results, trunk_report):
                  f"apart from via stacks within {END_ZONE_UM:g} um of its pins")
     lines.append("")
     for net in trunk_report["nets"]:
-        role = "first branch" if net["branches"] else "trunk"
+        role = "first branch, beyond the trunk," if net["branches"] else "trunk"
         lines.append(f"{role} net {net['net']}, rule {net['rule'] or 'none'}, "
                      f"routed on {', '.join(net['layers']) or 'nothing yet'}")
         for name, (x, y) in zip(net["driver"], net["driver_at"]):
