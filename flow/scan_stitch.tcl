@@ -230,12 +230,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lassign $entry domain inst
 
         # A lockup latch, open while the launching clock is low, where the
-        # chain moves to another clock domain
+        # chain moves to another clock domain. It shares the clock net of the
+        # register before it, so it is placed beside that register and the
+        # tree takes it as a sink of the same leaf.
         if {$domain ne $previous_domain} {
             set name "scan_lockup_${chain}_$chain_lockups"
             set latch [odb::dbInst_create $block $latch_master $name]
             set tie [odb::dbInst_create $block $tie_high ${name}_tie]
-            lassign [$inst getLocation] x y
+            lassign [$previous_inst getLocation] x y
             $latch setLocation $x $y
             $latch setPlacementStatus PLACED
             $tie setLocation $x $y
