@@ -492,6 +492,7 @@ module laager_tb;
     // Run: ready_random
     task automatic run_ready_random();
         logic [15:0] pass_cycles;
+        logic [15:0] config_value;
         real last_fall;
         real ready_time;
         real latest_start;
@@ -560,6 +561,26 @@ module laager_tb;
         wait_windows(500.0, "windows after the overflow");
         expect_register(ERRORS, 16'h0000, ALL, "no error after reset");
         expect_register(WINDOW_COUNT, 16'd2, ALL, "windows after reset");
+
+        // A pass that res_ready stalls for 600 us, longer than 65,535 core
+        // cycles even if it starts as late as the gap allows: PASS_CYCLES
+        // saturates, and the result buffer has filled
+        u_receiver.ready_mode = READY_LOW;
+        expect_window(EXACT, 2);
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(2, 0, FRAMES);
+        last_fall = u_pixel.fall_time;
+        ready_time = last_fall + 600000.0;
+        least = (ready_time - last_fall - latest_start) / core_period;
+        if (least < 65536.0)
+            fail($sformatf("bench timing: the stall of %0.0f cycles is too short to saturate PASS_CYCLES", least));
+        wait_until(ready_time);
+        u_receiver.ready_mode = READY_HIGH;
+        wait_windows(100.0, "window of a pass stalled for 600 us");
+        expect_register(PASS_CYCLES, 16'hFFFF, ALL, "pass stalled for 600 us");
+        read_register(CONFIG, config_value);
+        expect_register(RESULT_PEAK, {4'd0, config_value[15:4]}, ALL, "pass stalled for 600 us");
+        expect_register(ERRORS, 16'h0000, ALL, "pass stalled for 600 us");
     endtask
 
     // Run: frames
@@ -750,11 +771,46 @@ module laager_tb;
             $display("%s: BIST_DONE read %0.1f us after BIST_START was sent", what, ($realtime - started) / 1000.0);
     endtask
 
+    task automatic abort_after_edges(input int edges, output logic overran);
+        logic [15:0] errors;
+        string what;
+
+        what = $sformatf("BIST_ABORT %0d core edges after BIST_START", edges);
+        core_clock_stopped = 1'b1;
+        u_ring.send(u_ring.frame(4'd0, 1'b0, CONTROL, BIST_START), 1'b1);
+        #(3 * 50.0);
+        core_clock_stopped = 1'b0;
+        repeat (edges)
+            @(posedge core_clk);
+        core_clock_stopped = 1'b1;
+        #(4 * 50.0);
+        u_ring.send(u_ring.frame(4'd0, 1'b0, CONTROL, BIST_ABORT), 1'b1);
+        #(3 * 50.0);
+        core_clock_stopped = 1'b0;
+        #(2000.0);
+
+        read_register(ERRORS, errors);
+        overran = (errors & RING_OVERRUN) != 16'h0000;
+        if (overran) begin
+            expect_register(STATUS, BIST_RUNNING, BIST_RUNNING | BIST_DONE | BIST_ABORTED, {what, ", lost"});
+            command(BIST_ABORT);
+            command(CLEAR_ERRORS);
+        end else begin
+            expect_register(STATUS, BIST_DONE | BIST_ABORTED, BIST_RUNNING | BIST_DONE | BIST_PASS | BIST_ABORTED, what);
+            if (errors != 16'h0000)
+                fail($sformatf("%s: ERRORS 0x%04h", what, errors));
+        end
+        expect_register(STATUS, BIST_DONE | BIST_ABORTED, BIST_RUNNING | BIST_DONE | BIST_PASS | BIST_ABORTED,
+                        {what, ", in the end"});
+    endtask
+
     task automatic run_bist();
         real started;
         real command_time;
         real shortest;
         real longest;
+        logic overran;
+        int landed;
 
         // With no pixel traffic. March C- makes 10 x 512 accesses at one a
         // core cycle, about 5,200 cycles in all, and BIST ignores sequence
@@ -845,6 +901,26 @@ module laager_tb;
                         "BIST after a restart in the same write");
         expect_register(ERRORS, 16'h0000, ALL & ~STRAY_FRAME, "RESTART with BIST_START");
         wait_windows(100.0, "window of the sequence cut by RESTART with BIST_START");
+
+        // BIST_ABORT from the first core cycles of BIST on. core_clk stops
+        // before the BIST_START frame and runs a counted burst of edges after
+        // it, and the abort frame is sent while it is stopped again, so each
+        // point moves the abort one core cycle later in BIST. An abort that
+        // comes while BIST_START is still crossing overruns and is lost, so
+        // the lost ones must come first in the sweep.
+        command(CLEAR_ERRORS);
+        landed = 0;
+        for (int edges = 1; edges <= 16; edges++) begin
+            abort_after_edges(edges, overran);
+            if (overran && landed > 0)
+                fail($sformatf("BIST_ABORT %0d core edges after BIST_START overran, after one at fewer edges had landed",
+                               edges));
+            if (!overran)
+                landed++;
+        end
+        $display("BIST_ABORT sweep: %0d of 16 aborts landed", landed);
+        if (landed == 0)
+            fail("no abort of the sweep landed, although BIST_START had 16 core edges to cross");
     endtask
 
     // Run: params
@@ -964,6 +1040,88 @@ module laager_tb;
         expect_register(MIN_MODULATION, 16'd16, ALL, "reset value after test mode");
     endtask
 
+    // Register map of the specification. CONFIG depends on the build and is
+    // checked on its own, and CONTROL is written with its command bits at 0.
+    typedef struct {
+        logic [6:0]  address;
+        string       name;
+        logic [15:0] reset_value;
+        logic [15:0] field;
+    } register_t;
+
+    localparam int REGISTERS = 14;
+
+    register_t register_map [REGISTERS] = '{
+        '{CHIP_ID,           "CHIP_ID",           16'h51D0, 16'h0000},
+        '{CONTROL,           "CONTROL",           16'h0000, 16'h0000},
+        '{MIN_MODULATION,    "MIN_MODULATION",    16'd16,   16'h03FF},
+        '{AGREE_TOLERANCE,   "AGREE_TOLERANCE",   16'd64,   16'hFFFF},
+        '{SAT_LEVEL,         "SAT_LEVEL",         16'd1020, 16'h03FF},
+        '{CONFIG,            "CONFIG",            16'h0000, 16'h0000},
+        '{STATUS,            "STATUS",            16'h0000, 16'h0000},
+        '{ERRORS,            "ERRORS",            16'h0000, 16'h0000},
+        '{FRAME_ERROR_COUNT, "FRAME_ERROR_COUNT", 16'h0000, 16'h0000},
+        '{DROP_COUNT,        "DROP_COUNT",        16'h0000, 16'h0000},
+        '{WINDOW_COUNT,      "WINDOW_COUNT",      16'h0000, 16'h0000},
+        '{BIST_FAIL,         "BIST_FAIL",         16'h0000, 16'h0000},
+        '{PASS_CYCLES,       "PASS_CYCLES",       16'h0000, 16'h0000},
+        '{RESULT_PEAK,       "RESULT_PEAK",       16'h0000, 16'h0000}
+    };
+
+    logic [15:0] register_expected [128];
+
+    function automatic int register_index(input logic [6:0] address);
+        for (int i = 0; i < REGISTERS; i++)
+            if (register_map[i].address == address)
+                return i;
+        return -1;
+    endfunction
+
+    function automatic string register_name(input logic [6:0] address);
+        int index;
+        index = register_index(address);
+        return index < 0 ? $sformatf("unmapped 0x%02h", address) : register_map[index].name;
+    endfunction
+
+    // With two decode lanes the result buffer has 160 entries, with one 16
+    task automatic check_config(input logic [15:0] value);
+        case (value[3:0])
+            4'd2: if (value[15:4] != 12'd160)
+                fail($sformatf("CONFIG 0x%04h: two decode lanes with %0d result buffer entries, expected 160",
+                               value, value[15:4]));
+            4'd1: if (value[15:4] != 12'd16)
+                fail($sformatf("CONFIG 0x%04h: one decode lane with %0d result buffer entries, expected 16",
+                               value, value[15:4]));
+            default: fail($sformatf("CONFIG 0x%04h gives %0d decode lanes", value, value[3:0]));
+        endcase
+    endtask
+
+    task automatic check_register_map(input string what);
+        logic [15:0] value;
+        for (int address = 0; address < 128; address++) begin
+            read_register(7'(address), value);
+            if (address == CONFIG)
+                check_config(value);
+            else if (value !== register_expected[address])
+                fail($sformatf("%s: %s reads 0x%04h, expected 0x%04h", what, register_name(7'(address)), value,
+                               register_expected[address]));
+        end
+    endtask
+
+    // A write reads back as its field, and with others set the other
+    // writable registers are read as well
+    task automatic write_and_check(input int index, input logic [15:0] data, input logic others);
+        logic [6:0] address;
+        address = register_map[index].address;
+        write_register(address, data);
+        register_expected[address] = data & register_map[index].field;
+        for (int i = 0; i < REGISTERS; i++)
+            if (register_map[i].field != 16'h0000 && (others || i == index))
+                expect_register(register_map[i].address, register_expected[register_map[i].address], ALL,
+                                $sformatf("%s after writing 0x%04h to %s", register_map[i].name, data,
+                                          register_map[index].name));
+    endtask
+
     task automatic run_ring();
         logic [15:0] value;
         logic [30:0] returned;
@@ -972,49 +1130,40 @@ module laager_tb;
         int unsigned first_start;
         int unsigned second_start;
 
-        // Identifier and reset values
-        expect_register(CHIP_ID, 16'h51D0, ALL, "CHIP_ID");
-        expect_register(CONTROL, 16'h0000, ALL, "CONTROL reads 0");
-        expect_register(MIN_MODULATION, 16'd16, ALL, "reset value");
-        expect_register(AGREE_TOLERANCE, 16'd64, ALL, "reset value");
-        expect_register(SAT_LEVEL, 16'd1020, ALL, "reset value");
-        read_register(CONFIG, value);
-        if (value[3:0] != 4'd1 && value[3:0] != 4'd2)
-            fail($sformatf("CONFIG 0x%04h gives %0d decode lanes", value, value[3:0]));
-        if (value[15:4] == 12'd0)
-            fail("CONFIG gives no result buffer entries");
-        expect_register(STATUS, 16'h0000, ALL, "reset value");
-        expect_register(ERRORS, 16'h0000, ALL, "reset value");
-        expect_register(FRAME_ERROR_COUNT, 16'h0000, ALL, "reset value");
-        expect_register(DROP_COUNT, 16'h0000, ALL, "reset value");
-        expect_register(WINDOW_COUNT, 16'h0000, ALL, "reset value");
-        expect_register(BIST_FAIL, 16'h0000, ALL, "reset value");
-        expect_register(PASS_CYCLES, 16'h0000, ALL, "reset value");
-        expect_register(RESULT_PEAK, 16'h0000, ALL, "reset value");
-        expect_register(7'h06, 16'h0000, ALL, "unmapped address");
-        expect_register(7'h07, 16'h0000, ALL, "unmapped address");
-        expect_register(7'h10, 16'h0000, ALL, "unmapped address");
-        expect_register(7'h7F, 16'h0000, ALL, "unmapped address");
+        // Register map: every address at reset, every writable bit alone and
+        // all together, and writes to read-only and unmapped addresses
+        for (int address = 0; address < 128; address++)
+            register_expected[address] = 16'h0000;
+        for (int i = 0; i < REGISTERS; i++)
+            register_expected[register_map[i].address] = register_map[i].reset_value;
+        check_register_map("reset value");
 
-        // Writes and read-back
-        write_register(MIN_MODULATION, 16'h02A5);
-        expect_register(MIN_MODULATION, 16'h02A5, ALL, "write");
-        write_register(MIN_MODULATION, 16'hFFFF);
-        expect_register(MIN_MODULATION, 16'h03FF, ALL, "write of bits above 9:0");
+        for (int i = 0; i < REGISTERS; i++) begin
+            if (register_map[i].field == 16'h0000)
+                continue;
+            for (int b = 0; b < 16; b++)
+                write_and_check(i, 16'h0001 << b, 1'b0);
+            write_and_check(i, ALL, 1'b1);
+            write_and_check(i, 16'h0000, 1'b1);
+        end
+
+        write_register(MIN_MODULATION, 16'h0155);
+        write_register(AGREE_TOLERANCE, 16'h3C3C);
+        write_register(SAT_LEVEL, 16'h02AA);
+        register_expected[MIN_MODULATION] = 16'h0155;
+        register_expected[AGREE_TOLERANCE] = 16'h3C3C;
+        register_expected[SAT_LEVEL] = 16'h02AA;
+        for (int address = 0; address < 128; address++)
+            if (register_index(7'(address)) < 0 || register_map[register_index(7'(address))].field == 16'h0000)
+                write_register(7'(address), address == CONTROL ? 16'hFFF0 : ALL);
+        check_register_map("after writes to read-only and unmapped addresses");
+
+        write_register(MIN_MODULATION, 16'h03FF);
         write_register(AGREE_TOLERANCE, 16'hBEEF);
-        expect_register(AGREE_TOLERANCE, 16'hBEEF, ALL, "write");
-        write_register(SAT_LEVEL, 16'hF155);
-        expect_register(SAT_LEVEL, 16'h0155, ALL, "write of bits above 9:0");
         write_register(SAT_LEVEL, 16'h03FF);
+        expect_register(MIN_MODULATION, 16'h03FF, ALL, "write");
+        expect_register(AGREE_TOLERANCE, 16'hBEEF, ALL, "write");
         expect_register(SAT_LEVEL, 16'h03FF, ALL, "write");
-        write_register(CHIP_ID, 16'h1234);
-        expect_register(CHIP_ID, 16'h51D0, ALL, "write to a read-only register");
-        write_register(STATUS, 16'hFFFF);
-        expect_register(STATUS, 16'h0000, ALL, "write to a read-only register");
-        write_register(7'h20, 16'hFFFF);
-        expect_register(7'h20, 16'h0000, ALL, "write to an unmapped address");
-        write_register(CONTROL, 16'h0000);
-        expect_register(CONTROL, 16'h0000, ALL, "CONTROL reads 0");
 
         // Frames for other chips: hop decremented, parity corrected, nothing written
         ring_pass_through(4'd3, 1'b0, MIN_MODULATION, 16'h00AA);
@@ -1404,6 +1553,129 @@ module laager_tb;
         expect_register(ERRORS, 16'h0000, FRAME_ERROR | PIXEL_OVERFLOW, "after the swept resets");
     endtask
 
+    // Runs with the probes of tb/laager_probes.sv
+    task automatic expect_probes();
+        if (sram_probes != BANKS)
+            fail($sformatf("%0d SRAM probes bound, expected %0d: the bench was built without tb/laager_probes.sv",
+                           sram_probes, BANKS));
+        if (gate_probes != 18 + decode_lanes)
+            fail($sformatf("%0d clock-gate probes bound, expected %0d for the banks and lanes", gate_probes,
+                           18 + decode_lanes));
+    endtask
+
+    // Run: bist_fault
+    // A stuck bit is planted in the SRAM array of each bank that a pattern
+    // names, with BIST_FAIL's bank order, at a random address, bit and value.
+    // The patterns name every bank and then each bit of the bank number, so
+    // a bank reported in the wrong bit shows as well.
+    task automatic run_bist_fault();
+        logic [7:0] patterns [5] = '{8'hFF, 8'hAA, 8'hCC, 8'hF0, 8'h00};
+        real started;
+        string what;
+
+        expect_probes();
+        foreach (patterns[k]) begin
+            what = $sformatf("BIST with stuck bits in banks 0x%02h", patterns[k]);
+            for (int b = 0; b < BANKS; b++) begin
+                stuck_address[b] = random_next() % 512;
+                stuck_bit[b] = random_next() % 64;
+                stuck_value[b] = random_next() % 2 == 1;
+                if (patterns[k][b])
+                    $display("%s: bank %s%0d, word %0d, bit %0d stuck at %0d", what, b < 4 ? "A" : "B", b % 4,
+                             stuck_address[b], stuck_bit[b], stuck_value[b]);
+            end
+            stuck_banks = patterns[k];
+
+            started = $realtime;
+            command(BIST_START);
+            wait_bist(started, what);
+            if (patterns[k] == 8'h00)
+                expect_register(STATUS, BIST_DONE | BIST_PASS, 16'h007F, what);
+            else
+                expect_register(STATUS, BIST_DONE, 16'h007F, what);
+            expect_register(BIST_FAIL, {8'h00, patterns[k]}, ALL, what);
+        end
+        expect_register(ERRORS, 16'h0000, ALL, "BIST with stuck bits");
+    endtask
+
+    // Run: clock_gates
+    // Each bank's read and write gate and each lane's gate must stay closed
+    // while the specification leaves it idle: everything with no traffic,
+    // the banks of the other projector and the decode lanes during a frame,
+    // every read gate during the bright frames, which write without reading,
+    // the banks while a source-0 window leaves and the lanes during BIST.
+    // A frame's window opens 300 ns after pix_fval rises, when the pixels of
+    // the frame before have long passed the bank pipeline.
+    task automatic hold_gates_closed(input logic [GATES-1:0] gates, input string reason);
+        closed_gates = gates & present_gates;
+        idle_reason = reason;
+    endtask
+
+    task automatic idle_gates(input real length, input string reason);
+        hold_gates_closed(ALL_GATES, reason);
+        #(length);
+        hold_gates_closed('0, "");
+    endtask
+
+    task automatic run_clock_gates();
+        logic [GATES-1:0] gates;
+        real started;
+        string projector;
+
+        expect_probes();
+        write_parameters(0);
+        #(1000.0);
+        idle_gates(20000.0, "with no traffic after reset");
+
+        // A good sequence and its decode pass
+        expect_window(EXACT, 0);
+        start_after_frame(START_GAP);
+        fork
+            u_pixel.send_frames(0, 0, FRAMES);
+            for (int j = 0; j < FRAMES; j++) begin
+                @(posedge pix_fval);
+                #(300.0);
+                projector = j % 2 == 0 ? "A" : "B";
+                gates = (j % 2 == 0 ? BANKS_B : BANKS_A) | DEC_LANES;
+                if (j < 2)
+                    gates = gates | READ_GATES;
+                hold_gates_closed(gates, $sformatf("in frame %0d, of projector %s", j, projector));
+                @(negedge pix_fval);
+                hold_gates_closed('0, "");
+            end
+        join
+        wait_windows(100.0, "window of a good sequence");
+        expect_register(STATUS, 16'h0000, ALL, "after the window");
+        idle_gates(5000.0, "with no traffic after a decode pass");
+
+        // A sequence with no frames, closed by RESTART: its source-0 window is
+        // made without reading the banks
+        expect_window(ZERO, 0);
+        start_after_frame(START_GAP);
+        command(RESTART);
+        hold_gates_closed(BANKS_A | BANKS_B | ACC_LANES, "while a source-0 window leaves");
+        wait_windows(100.0, "source-0 window");
+        hold_gates_closed('0, "");
+        idle_gates(5000.0, "with no traffic after a source-0 window");
+
+        // BIST with pixel traffic, which it ignores
+        started = $realtime;
+        command(BIST_START);
+        hold_gates_closed(ACC_LANES | DEC_LANES, "during BIST");
+        start_after_frame(START_GAP);
+        u_pixel.send_frames(1, 0, 2);
+        wait_bist(started, "BIST");
+        hold_gates_closed('0, "");
+        expect_register(STATUS, BIST_DONE | BIST_PASS, 16'h007F, "BIST with pixel traffic");
+        idle_gates(5000.0, "with no traffic after BIST");
+
+        // Every gate was seen to pass edges, so none of the checks was empty
+        for (int g = 0; g < GATES; g++)
+            if (present_gates[g] && gate_pulses[g] == 0)
+                fail($sformatf("the %s never passed an edge", gate_name(g)));
+        expect_register(ERRORS, 16'h0000, ALL & ~STRAY_FRAME, "clock-gate run");
+    endtask
+
     // Watchdog
     initial begin
         wait (clocks_configured);
@@ -1435,11 +1707,12 @@ module laager_tb;
         ring_phase = $floor(random_real(0.3, 50.0) * 1000.0) / 1000.0;
 
         case (test_name)
-            "sustained", "ready_random", "frames", "lost_frame", "stale_words",
-            "params", "reset_traffic", "reset_min":
+            "sustained", "frames", "lost_frame", "stale_words", "params", "reset_traffic", "reset_min", "ring":
                 watchdog_ns = 2.0e6;
             "restart", "reset_crossing":
                 watchdog_ns = 2.5e6;
+            "ready_random":
+                watchdog_ns = 3.0e6;
             default:
                 watchdog_ns = 1.0e6;
         endcase
@@ -1465,6 +1738,8 @@ module laager_tb;
                 "reset_traffic":  run_reset_traffic();
                 "reset_min":      run_reset_min();
                 "reset_crossing": run_reset_crossing();
+                "bist_fault":     run_bist_fault();
+                "clock_gates":    run_clock_gates();
                 default:          fail({"unknown run '", test_name, "'"});
             endcase
         end
@@ -1477,7 +1752,7 @@ module laager_tb;
 
         $display("%0d windows checked, at most %0d pairs after res_ready was seen low",
                  u_receiver.windows_done, u_receiver.most_pairs_after_low);
-        error_count = error_count + u_ring.error_count + u_receiver.error_count;
+        error_count = error_count + u_ring.error_count + u_receiver.error_count + gate_faults;
         if (error_count == 0)
             $display("BENCH PASS");
         else
