@@ -25,13 +25,19 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
     -widths $::env(CORE_RING_WIDTH) -spacings $::env(CORE_RING_SPACING) \
     -core_offsets $::env(CORE_RING_OFFSET)
 
+# A Metal1 rail carries 0.26 mA at 60% of its LEF limit. With a via stack
+# of each net every 30 um along a rail, the densest clock buffer and lane
+# rows stay near 0.17 mA, and the stacks pass little current between
+# neighbours at different potential.
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 30.0 -offset 10.0 \
     -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 20.0 \
     -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Four cuts a layer carry a stack's current at under half the Via1 limit
+# and keep its Metal2 to Metal4 pads to three routing tracks
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMs: VDD! (periphery, bottom 39 um in R0), VDDARRAY! and VSS! run upright
