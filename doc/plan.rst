@@ -542,13 +542,16 @@ Power grid
 ----------
 
 The grid is a TopMetal1 and TopMetal2 ring and mesh fed from the ten core
-supply pads, five VDD and five VSS, spread over all four edges. TopMetal1 runs
-vertically and TopMetal2 horizontally. Via stacks take the mesh down to the
-Metal1 rails of the standard-cell rows in the channels and the central band.
-Over each SRAM, Metal5 straps cross the macro's Metal4 supply pins (``VDD!``,
-``VDDARRAY!`` and ``VSS!``) and connect up to TopMetal1. TopMetal2 lines wider
-than 5 um keep 5 um apart where they run side by side for over 50 um (the
-kit's rule TM2.bR), in the ring and the straps too.
+supply pads, five VDD and five VSS, spread over all four edges. Each pad joins
+the 10 um ring through a strap of at most 30 um on TopMetal1 or TopMetal2.
+TopMetal1 straps run vertically, 4 um wide, one of each net every 30 um, and
+TopMetal2 straps run horizontally, 4 um wide, one of each net every 60 um.
+Where a TopMetal1 strap crosses a Metal1 rail of its net, a via stack of four
+cuts on each of Via1 to Via4 and TopVia1 joins them. Over each SRAM, Metal5
+straps cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
+``VSS!``) and connect up to TopMetal1. TopMetal2 lines wider than 5 um keep
+5 um apart where they run side by side for over 50 um (the kit's rule TM2.bR),
+in the ring and the straps too.
 
 .. list-table::
    :header-rows: 1
@@ -559,14 +562,121 @@ kit's rule TM2.bR), in the ring and the straps too.
      - 2% at 1.25 times the decode-pass power, so 1.6% at 1.0 times
    * - supply current density, every segment and via from pad to cell rail
        and SRAM pin
-     - 60% of the technology LEF's DC limit, for example 0.6 mA per um of
-       width on Metal1 and 9 mA per um on TopMetal1
+     - 60% of the technology LEF's ``DCCURRENTDENSITY AVERAGE``
 
 The design is one flat level, so the whole IR drop budget belongs to it. The
-workload is the testbench's sustained run over its decode pass, with every bank
-read and cleared, both decode lanes active and the result bus toggling. Its
-activity gives the power for both reports, and the reports name the workload
-and the ten supply pads.
+workload is the testbench's sustained run over its last decode pass, with
+every bank read and cleared, both decode lanes active and the result bus
+toggling. Its activity gives the power for both reports, and the reports name
+the workload and the ten supply pads.
+
+The current limits at 60% of the LEF are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - LEF limit
+     - 60%
+   * - Metal1
+     - 1 mA/um
+     - 0.6 mA/um, so 0.264 mA on a 0.44 um rail
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.2 mA/um
+   * - TopMetal1, TopMetal2
+     - 15 and 16 mA/um
+     - 9 and 9.6 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.24 mA a cut
+   * - TopVia1, TopVia2
+     - 1.4 and 10 mA a cut
+     - 0.84 and 6 mA a cut
+
+Currents at 1.25 times the decode-pass power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We size the grid with the project's own power figure of ``route-2``, which
+propagates the RTL activity through the gates and is above sign-off's (193 mW
+against 153 mW on the core rails at 1.0 times). At 1.25 times that is 242 mW,
+so 201 mA flow into VDD and out of VSS.
+
+A Metal1 rail feeds the half rows on either side of it. A cell's current goes
+to the two via stacks around it in inverse ratio to its distance from them, so
+the largest rail current sits at a stack and is at most the load of one stack
+pitch. The densest loads in ``route-2`` are the clusters of clock buffers
+(``sg13g2_buf_16`` of the lane clocks and the balance chains) and the decode
+lanes' CORDIC and fusion rows. Their heaviest 30 um of rail draw 0.22 mA, and
+the heaviest share that reaches one stack is 0.19 mA with stacks 60 um apart
+and 0.17 mA with stacks 30 um apart.
+
+Neighbouring stacks of a rail also sit at different potentials, because the
+mesh above them carries the pads' current, and the rail then carries part of
+it between them. The steepest TopMetal2 mesh strap of ``route-2`` carried
+5.3 mA/um, which drops 0.077 mV per um. Between stacks 60 um apart with ten
+cuts a layer (9 ohm a stack) and 18.4 ohm of rail that drives 0.13 mA. With
+stacks 30 um apart and four cuts a layer (21 ohm a stack) it drives 0.045 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``route-2`` grid, stacks 60 um apart, ten cuts
+     - this grid, stacks 30 um apart, four cuts
+   * - worst rail current from the cells' own load
+     - 0.19 mA
+     - 0.17 mA
+   * - current between neighbouring stacks
+     - 0.13 mA
+     - 0.045 mA
+   * - worst Metal1 rail
+     - 0.32 mA, 120% of the derated limit
+     - 0.22 mA, 81%
+   * - worst stack, per Via1 to Via4 cut
+     - 0.44 mA over 10, 0.044 mA (18%)
+     - 0.23 mA over 4, 0.058 mA (24%)
+   * - worst stack, per TopVia1 cut
+     - 0.44 mA over 4, 0.11 mA (13%)
+     - 0.23 mA over 4, 0.058 mA (7%)
+
+A stack's four cuts on Via1 to Via4 leave pads of 1.43 um on Metal2 to Metal4,
+which block three routing tracks where the ten-cut stacks blocked eight. With
+twice the stacks the grid therefore takes about 10% of the vertical Metal2 and
+Metal4 tracks, against 13% before, and global routing keeps the room that gave
+19% usage without overflow.
+
+The ten pads share the 201 mA of each rail unevenly, because the load is
+heaviest in the channels and the central band. Even if one pad took the
+whole rail, its 30 um strap would carry 6.7 mA/um, within the 9 mA/um of
+TopMetal1 and the 9.6 mA/um of TopMetal2 at 60%. The VSS straps on TopMetal1
+at the north and south pads are 16 um wide, because they keep 5 um from the
+TopMetal1 straps of VDD, and carry 144 mA at 60%. The 10 um ring carries
+90 mA on TopMetal1 and 96 mA on TopMetal2, and takes a pad's current in two
+directions. The smallest TopVia2 array of a strap has 30 cuts, or 180 mA.
+The ring beside the busiest pads is therefore the upper layer with the least
+margin.
+
+The IR drop is mostly in the mesh between the pads and the decode lanes. The
+doubled TopMetal1 lowers it, and ``runs/power-grid.rst`` gives the figures of
+each run.
+
+Checking the grid
+~~~~~~~~~~~~~~~~~
+
+``scripts/check_power_grid.py`` solves each rail with ``analyze_power_grid``
+fed only at the pad straps, and judges every wire and via from the straps down
+to the rails and the SRAM pins. It writes a report with the workload, the pads
+and their currents, the IR drop and the worst density on each layer, and an IR
+drop map.
+
+The solver's own currents on Metal1 are not used, because its rail segments
+carry currents that break Kirchhoff's current law. With one 0.22 mA load on the whole VSS grid it
+showed 0.35 mA on that load's rail, stacks carrying 0.6 mA in all and pad
+pins at twice the load's potential. The check judges each rail and its
+stacks from the cells' currents instead, split by distance as above, and adds
+the current between neighbouring stacks from the steepest TopMetal2 mesh strap
+of the same solution.
 
 Test
 ----
