@@ -86,13 +86,9 @@ export MACRO_PLACE_HALO = 10 10
 
 export PLACE_DENSITY_LB_ADDON = 0.2
 
-# The central band's units are placed and held first, and the channel units
-# round them (flow/place_regions.tcl)
-export PRE_GLOBAL_PLACE_TCL = flow/place_regions.tcl
-
 # The pads place every pin, so the stage before pin placement never runs and
-# the chains are stitched after global placement, once the band is released
-export POST_GLOBAL_PLACE_TCL = flow/place_release.tcl
+# the chains are stitched after global placement
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 
 # Scan muxes add about 0.18 ns to every path at the slow corner
 export GPL_TIMING_DRIVEN      = 1

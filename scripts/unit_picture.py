@@ -28,7 +28,7 @@ groups = [
     ("acc_lane", "#ff7f0e", ["u_acc_lane0", "u_acc_lane1"]),
     ("dec_lane 0", "#2ca02c", ["u_dec_lane0"]),
     ("dec_lane 1", "#98df8a", ["u_dec_lane1"]),
-    ("resets, clocks, scan, other", "#7f7f7f", []),
+    ("other", "#7f7f7f", []),
 ]
 group_of_unit = {unit: index for index, (_, _, units) in enumerate(groups) for unit in units}
 other_group = len(groups) - 1
@@ -50,13 +50,11 @@ for number, (title, database) in enumerate(panels):
     print(f"== {title}: {database}", flush=True)
     subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/unit_placement.tcl"],
                    cwd=root, env=environment, check=True)
-    left = None
+    left = float("inf")
     with open(cells_path) as handle:
         for line in handle:
             unit, *corners = line.split("\t")
             x1, y1, x2, y2 = (float(value) for value in corners)
-            if left is None:
-                left = x1
             box = db.DBox(x1 + offset, y1, x2 + offset, y2)
             if unit == "SRAM":
                 top.shapes(sram_layer).insert(box)
@@ -74,7 +72,7 @@ for index, (label, _, _) in enumerate(groups):
     x = right + 60.0
     y = top_edge - (index + 1) * 2.0 * swatch
     top.shapes(group_layers[index]).insert(db.DBox(x, y, x + swatch, y + swatch))
-    top.shapes(text_layer).insert(db.DText(label, db.DTrans(x + 1.5 * swatch, y + swatch / 2)))
+    top.shapes(text_layer).insert(db.DText(label, db.DTrans(x + 1.5 * swatch, y)))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -102,7 +100,7 @@ view.max_hier()
 
 # The legend's text is not part of the extent that zoom_fit sees
 box = top.dbbox().enlarged(20.0, 20.0)
-box.right = box.right + 420.0
+box.right = box.right + 650.0
 box.top = box.top + 120.0
 view.zoom_box(box)
 height = int(width * box.height() / box.width())
