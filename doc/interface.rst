@@ -96,7 +96,7 @@ output pad, and every input is a plain input pad.
 
 The supply pads are five VDD and five VSS pads for the core and two IOVDD and
 two IOVSS pads for the pad ring. Their places are in the pad map of the
-implementation plan (Floorplan and pads).
+*Laager-SLD integration notes* (section Pad map).
 
 In scan test (``test_mode`` = 1) every register runs on ``core_clk``. The
 sixteen scan inputs are ``pix_d0[7:0]`` (chains 0 to 7) and ``pix_d1[7:0]``
@@ -732,7 +732,8 @@ Where requests meet
        the restart while the pixel side is flushed or held in reset, and then
        gives no window
    * - ``RESTART`` and ``BIST_START`` in one ``CONTROL`` write
-     - the restart acts first, then BIST starts
+     - with BIST idle, the restart acts first, then BIST starts. With BIST
+       running, the run is aborted and no new run starts
    * - ``BIST_START`` and ``BIST_ABORT`` in one ``CONTROL`` write
      - BIST starts and the abort is ignored
    * - ``RESTART`` during a decode pass
