@@ -24,8 +24,12 @@ set_max_delay 30.0 -ignore_clock_latency -from [get_ports rst_n]
 # ring_clk meet core_clk only in test mode, where the shift constraints time
 # them against core_clk.
 set_false_path -from $pixel_inputs -to [get_clocks core_clk]
-# Same for the ring input
-set_false_path -from [get_ports ring_in] -to [get_clocks core_clk]
+# Same for the ring input, setup only. In scan shift ring_in is held to
+# core_clk, and route-2 missed that hold by 1.12 ns while the flow saw only
+# ring_clk's, which the crossing exceptions cut. Its early bound on core_clk
+# gives the pad's delay cells the shift hold to cover.
+set_false_path -setup -from [get_ports ring_in] -to [get_clocks core_clk]
+set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports ring_in]
 # Same for the ring output
 set_false_path -from [get_clocks core_clk] -to [get_ports ring_out]
 # Same for the result outputs, which also carry the scan outputs
@@ -38,4 +42,10 @@ unset_path_exceptions -hold -from [get_ports res_ready]
 # corner's latency while the data takes each corner's own, so the flow would
 # repair result paths that do not fail. The tree hook balances res_clk with
 # the result registers, and sign-off times the port one corner at a time.
-set_false_path -from [get_clocks pix_clk] -to [get_clocks res_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks res_clk]
+# The data path from the result registers to the pins is still held to
+# 6.0 ns at both corners, without clock latency, which leaves about 1 ns of
+# the output budget at slow with res_clk 0.8 ns ahead of the registers. The
+# output delay of 5.0 ns counts inside the bound. Route-2, which cut the
+# path, missed the budget by 0.026 ns behind a register driving 336 fF.
+set_max_delay -ignore_clock_latency 11.0 -from [get_cells u_core.u_res_tx.res_*] -to $result_outputs

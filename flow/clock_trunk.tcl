@@ -1,5 +1,7 @@
-# The core clock trunk, from the corner pad to the tree's first branch near
-# the centre of the spine, on a rule of double width and spacing
+# The core clock trunk, from the corner pad to the tree's first branch at the
+# spine centre, on a rule of double width and spacing. A trunk net may also
+# feed a test clock mux's tap: the trunk goes on along the load that carries
+# most of the sinks.
 
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
@@ -17,20 +19,49 @@ if {$net eq ""} {
     utl::error FLW 160 "No input pad on port core_clk"
 }
 
-# Follow single loads through buffers, and take the net that branches too
+# Clock sinks at or below an input pin
+set ::trunk_sink_counts [dict create]
+proc trunk_sinks { iterm } {
+    set inst [$iterm getInst]
+    set key [$inst getName]
+    if {[dict exists $::trunk_sink_counts $key]} {
+        return [dict get $::trunk_sink_counts $key]
+    }
+    set count 1
+    if {[regexp {^sg13g2_(buf|inv|mux2|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+        set count 0
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    incr count [trunk_sinks $load]
+                }
+            }
+        }
+    }
+    dict set ::trunk_sink_counts $key $count
+    return $count
+}
+
 set trunk {}
 while {1} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     lappend trunk [$net getName]
-    set loads {}
+    set total 0
+    set main ""
+    set most 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [$iterm getInst]
+        if {![$iterm isInputSignal]} continue
+        set count [trunk_sinks $iterm]
+        incr total $count
+        if {$count > $most} {
+            set most $count
+            set main $iterm
         }
     }
-    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    if {$main eq "" || 2 * $most <= $total || ![string match sg13g2_buf_* [[[$main getInst] getMaster] getName]]} {
         break
     }
-    set net [[[lindex $loads 0] findITerm X] getNet]
+    set net [[[$main getInst] findITerm X] getNet]
 }
 puts "Clock trunk nets: [join $trunk {, }]"

@@ -8,9 +8,10 @@ read_sdc $::env(LAAGER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The core clock's groups balanced, and the test clock muxes fed from the
-# top tree's root, before any hold need is measured
-source flow/clock_balance.tcl
+# The core clock tree trimmed and the test clock muxes fed, before any hold
+# need is measured
+source flow/clock_trim.tcl
+detailed_placement
 estimate_parasitics -placement
 sta::find_timing -full_update
 
@@ -20,7 +21,7 @@ sta::find_timing -full_update
 # delay cells go right after each input pad, enough for the slow corner's
 # hold and removal: the pixel port, rst_n, ring_in and the test inputs.
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set ::delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 # Worst hold or setup slack through a pin at one corner
 proc corner_slack { pin path_delay corner } {
     sta::redirect_string_begin
@@ -34,39 +35,30 @@ proc corner_slack { pin path_delay corner } {
 }
 
 # Each cell is about 0.55 ns at slow and 0.23 ns at fast
-set cell_delay {slow 0.55 fast 0.23}
-set delay_cells {}
-foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
-    if {[get_full_name $pad] in {pad_core_clk pad_pix_clk pad_ring_clk}} continue
-    set output [get_pins -of_objects $pad -filter "direction == output"]
+set ::cell_delay {slow 0.55 fast 0.23}
+set ::delay_cells {}
+
+# Cells needed ahead of a pin for hold or removal at both corners
+proc hold_cells { pin } {
     set count 0
     foreach corner $::env(CORNERS) {
-        set slack [corner_slack $output min $corner]
-        set needed [expr {int(ceil((0.1 - $slack) / [dict get $cell_delay $corner]))}]
+        set slack [corner_slack $pin min $corner]
+        set needed [expr {int(ceil((0.1 - $slack) / [dict get $::cell_delay $corner]))}]
         set count [expr {max($count, $needed)}]
     }
+    return $count
+}
 
-    # The pixel port's setup budget is tight and bounds the count. The other
-    # inputs are either static in function or have most of the period.
-    if {[string match pad_pix_* [get_full_name $pad]]} {
-        set room [expr {int(floor(([corner_slack $output max slow] - 0.5) / [dict get $cell_delay slow]))}]
-        set count [expr {min($count, $room)}]
-    }
-    set count [expr {max(0, $count)}]
-    if {$count == 0} continue
-
-    set pad_output [[$block findInst [get_full_name $pad]] findITerm p2c]
-    set net [$pad_output getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $pad_output} {
-            lappend loads $iterm
-        }
-    }
+# A chain of delay cells between a net and some of its loads
+proc add_delay_chain { net loads count } {
+    set block [ord::get_db_block]
     lassign [[[lindex $loads 0] getInst] getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
         set name [$net getName]_hold_$i
-        set cell [odb::dbInst_create $block $delay_master $name]
+        while {[$block findInst $name] ne "NULL"} {
+            append name _x
+        }
+        set cell [odb::dbInst_create $block $::delay_master $name]
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
         set next [odb::dbNet_create $block ${name}_net]
@@ -77,15 +69,71 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
         [$cell findITerm A] connect $net
         [$cell findITerm X] connect $next
         set loads [list [$cell findITerm A]]
-        lappend delay_cells $cell
+        lappend ::delay_cells $cell
     }
+}
+
+# Loads of a net through buffers
+proc leaf_loads { net } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend loads {*}[leaf_loads [[$inst findITerm X] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
+    if {[get_full_name $pad] in {pad_core_clk pad_pix_clk pad_ring_clk}} continue
+    set output [get_pins -of_objects $pad -filter "direction == output"]
+    set pad_output [[$block findInst [get_full_name $pad]] findITerm p2c]
+    set net [$pad_output getNet]
+
+    # rst_n needs delay only on the reset bypass, where shift times its
+    # removal: the synchronizers' reset pins take it in function mode with
+    # 3.5 ns of input delay, and route-2 missed their recovery by 1.67 ns
+    # with the cells on the whole net
+    if {[get_full_name $pad] eq "pad_rst_n"} {
+        foreach load [leaf_loads $net] {
+            if {[[$load getMTerm] getName] eq "RESET_B"} continue
+            set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            set count [hold_cells [get_pins $pin]]
+            if {$count <= 0} continue
+            add_delay_chain [$load getNet] [list $load] $count
+            puts [format "%s: %d delay cells ahead of the reset bypass at %s" [get_full_name $pad] $count $pin]
+        }
+        continue
+    }
+
+    set count [hold_cells $output]
+
+    # The pixel port's setup budget is tight and bounds the count. The other
+    # inputs are either static in function or have most of the period.
+    if {[string match pad_pix_* [get_full_name $pad]]} {
+        set room [expr {int(floor(([corner_slack $output max slow] - 0.5) / [dict get $::cell_delay slow]))}]
+        set count [expr {min($count, $room)}]
+    }
+    if {$count <= 0} continue
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $pad_output} {
+            lappend loads $iterm
+        }
+    }
+    add_delay_chain $net $loads $count
     puts [format "%s: %d delay cells" [get_full_name $pad] $count]
 }
 
 # Setup repair would take them out again as needless buffers. They join
 # the supplies first, since global_connect passes over dont_touch cells.
 global_connect
-foreach cell $delay_cells {
+foreach cell $::delay_cells {
     $cell setDoNotTouch 1
 }
 estimate_parasitics -placement

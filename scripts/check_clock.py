@@ -8,7 +8,8 @@ OpenRCX (the kit's rules hold one RC model), or on placement estimates where
 the database has no routing. A sink is a register clock pin or an SRAM clock
 pin that the clock reaches, and its arrival is the late arrival of a rising
 edge with the SDC's derates, counted from the pad pin of the clock's pad. The
-trunk is the chain of single-load nets from the core_clk pad. Each must have a
+trunk is the chain of nets from the core_clk pad along the load that carries most of
+the sinks, up to the first net where no load does. Each must have a
 non-default rule wider than the default width and run on TopMetal1 or Metal5,
 apart from the via stacks within END_ZONE_UM of its own pins. A trunk that is
 not routed yet fails, since its layers can't be judged. The report goes to
@@ -174,14 +175,43 @@ def session(corner, mode, database, spef, result_path):
         json.dump(measured, result)
 
 
+def sinks_below(iterm, memo):
+    """Clock sinks at or below an input pin, through every cell with one output."""
+    key = (iterm.getInst().getName(), iterm.getMTerm().getName())
+    if key in memo:
+        return memo[key]
+    outputs = [term for term in iterm.getInst().getITerms() if term.isOutputSignal()]
+    count = 1
+    if len(outputs) == 1 and outputs[0].getNet() is not None and not iterm.getInst().getMaster().isBlock():
+        master = iterm.getInst().getMaster().getName()
+        if master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_mux", "sg13g2_slgcp", "sg13g2_lgcp")):
+            count = sum(sinks_below(load, memo) for load in outputs[0].getNet().getITerms() if load.isInputSignal())
+    memo[key] = count
+    return count
+
+
+def trunk_load(loads, memo):
+    """The load that carries most of a net's sinks, or None where the net branches."""
+    counts = [(sinks_below(load, memo), load) for load in loads]
+    total = sum(count for count, _ in counts)
+    count, load = max(counts, key=lambda item: item[0]) if counts else (0, None)
+    if load is None or 2 * count <= total:
+        return None
+    return load
+
+
 def trunk(block):
-    """The nets from the clock pad to the first net that branches, with their rules, layers and faults."""
+    """The nets from the clock pad to the first net that branches, with their rules, layers and faults.
+    A net whose loads include a small side branch (the test clock muxes' tap) continues along the
+    load that carries most of its sinks."""
     units = block.getDbUnitsPerMicron()
     nets = []
     faults = []
+    memo = {}
     pad, net = clock_pad(block)
     while True:
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        main = trunk_load(loads, memo)
         driver = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
         rule = net.getNonDefaultRule()
         shapes = wire_shapes(net, units)
@@ -234,8 +264,8 @@ def trunk(block):
                      "driver_at": [place(iterm) for iterm in driver],
                      "loads": [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in loads],
                      "loads_at": [place(iterm) for iterm in loads],
-                     "layers": sorted(layers), "widths": widths, "branches": len(loads) != 1})
-        if len(loads) != 1:
+                     "layers": sorted(layers), "widths": widths, "branches": main is None})
+        if main is None:
             break
         if not wide:
             faults.append(f"{net.getName()} has no wide rule")
@@ -245,7 +275,7 @@ def trunk(block):
             parts = [f"{stray[layer]:.0f} um on {layer}" for layer in sorted(stray)]
             faults.append(f"{net.getName()} runs {', '.join(parts)} away from its ends, with {stray_vias} "
                           f"via{'s' if stray_vias != 1 else ''} there")
-        outputs = [iterm for iterm in loads[0].getInst().getITerms() if iterm.isOutputSignal()]
+        outputs = [iterm for iterm in main.getInst().getITerms() if iterm.isOutputSignal()]
         net = outputs[0].getNet()
     if len(nets) == 1:
         faults.append(f"the pad drives {net.getName()}, which branches at once")
