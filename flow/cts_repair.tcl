@@ -188,10 +188,37 @@ unset_case_analysis [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 
+# The clock gates' clones share their enable nets, which the tree left
+# unbuffered: one nor2_1 drove eleven clones with a 3.8 ns edge in run3
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
 # Setup first, then hold with delay cells, mainly ahead of the SRAM inputs
 repair_timing_helper -setup
 # A few hundred rounds fix all but the paths that need the pads' delay cells
 repair_timing_helper -hold -max_iterations 400
+
+# SRAM inputs that hold repair left short get delay cells right ahead of the
+# pin. Their setup has several nanoseconds to spare, while repair at the
+# driver would also delay the driver's other loads (run3 left A_DIN at
+# -0.30 ns after 728 hold buffers).
+estimate_parasitics -placement
+set first_sram_cell [llength $::delay_cells]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *] \
+             -filter "direction == input"] {
+    if {[string match *CLK* [get_property $pin lib_pin_name]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set count [hold_cells $pin]
+    if {$count <= 0} continue
+    add_delay_chain [$iterm getNet] [list $iterm] $count
+}
+global_connect
+foreach cell [lrange $::delay_cells $first_sram_cell end] {
+    $cell setDoNotTouch 1
+}
+puts "SRAM input hold: [expr {[llength $::delay_cells] - $first_sram_cell}] delay cells"
 detailed_placement
 check_placement -verbose
 global_connect
