@@ -94,6 +94,10 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
     set pad_output [[$block findInst [get_full_name $pad]] findITerm p2c]
     set net [$pad_output getNet]
 
+    # Hold repair after global routing once tried to buffer a pad's own net
+    # and stopped the flow (RSZ-3009 on pad_ring_in/p2c, run3)
+    $net setDoNotTouch 1
+
     # rst_n needs delay only on the reset bypass, where shift times its
     # removal: the synchronizers' reset pins take it in function mode with
     # 3.5 ns of input delay, and route-2 missed their recovery by 1.67 ns
