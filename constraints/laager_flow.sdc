@@ -47,5 +47,6 @@ set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks res_clk]
 # 6.0 ns at both corners, without clock latency, which leaves about 1 ns of
 # the output budget at slow with res_clk 0.8 ns ahead of the registers. The
 # output delay of 5.0 ns counts inside the bound. Route-2, which cut the
-# path, missed the budget by 0.026 ns behind a register driving 336 fF.
-set_max_delay -ignore_clock_latency 11.0 -from [get_cells u_core.u_res_tx.res_*] -to $result_outputs
+# path, missed the budget by 0.026 ns behind a register driving 336 fF. The
+# bound names the clock, since scan replacement renames the registers.
+set_max_delay -ignore_clock_latency 11.0 -from [get_clocks pix_clk] -to $result_outputs
