@@ -339,10 +339,17 @@ set pix_top [distribute [tree_nodes $pix_net clock_pix] clock_pix]
 lassign [$pix_mux getLocation] mux_x mux_y
 set mux_x [expr {$mux_x / double($::dbu)}]
 set mux_y [expr {$mux_y / double($::dbu)}]
-set pix_root [add_driver $::trunk_master clock_pix_root $mux_x $mux_y $pix_top]
-[$pix_root findITerm A] connect $pix_net
+# The root sits between its loads, which span the band from pix_rx in the
+# west to res_tx in the east, and a feed buffer beside the mux drives it.
+# With the root at the mux, the east branch came 0.6 ns after the west one
+# in test mode (run3).
+lassign [centroid $pix_top] root_x root_y
+set pix_root [add_driver $::trunk_master clock_pix_root $root_x $root_y $pix_top]
+set pix_feed [add_driver $::trunk_master clock_pix_feed $mux_x $mux_y \
+    [list [list $root_x $root_y [$pix_root findITerm A]]]]
+[$pix_feed findITerm A] connect $pix_net
 foreach item $pix_top {
-    place_towards $mux_x $mux_y [[lindex $item 2] getInst]
+    place_towards $root_x $root_y [[lindex $item 2] getInst]
 }
 
 # The test clock muxes take the clock at the spine centre for now
