@@ -94,7 +94,7 @@ proc trim_latest { iterm node_mean } {
         return [dict get $node_mean $iterm]
     }
     set inst [$iterm getInst]
-    if {![regexp {^clock_(tree|trim)_} [$inst getName]]} {
+    if {![regexp {^clock_(tree|trim|pix_tree)_} [$inst getName]]} {
         return ""
     }
     set latest ""
@@ -133,6 +133,47 @@ set means [trim_node_means $node_sinks]
 set target [tcl::mathfunc::max {*}[lmap item $means {lindex $item 1}]]
 set window 0.25
 set step 0.06
+
+# The pix_clk tree is trimmed the same way against its own latest node. Its
+# east branch to res_fifo and res_tx came up to 0.7 ns after its west branch,
+# which in test mode widened the core clock's skew (run3).
+set pix_nodes [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clock_pix_tree_1_* [$inst getName]]} continue
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            dict set pix_nodes $load [trim_sinks $load]
+        }
+    }
+}
+set pix_target [tcl::mathfunc::max {*}[lmap item [trim_node_means $pix_nodes] {lindex $item 1}]]
+set pix_count 0
+for {set round 1} {$round <= 8} {incr round} {
+    set node_mean [dict create]
+    foreach item [trim_node_means $pix_nodes] {
+        dict set node_mean [lindex $item 0] [lindex $item 1]
+    }
+    set inserted 0
+    set pending [list [[[$block findInst clock_pix_root] findITerm X] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set latest [trim_latest $load $node_mean]
+            if {$latest eq ""} continue
+            if {$latest < $pix_target - $window - $step} {
+                trim_buffer $load clock_trim_pix_${round}_$pix_count
+                incr pix_count
+                incr inserted
+            } elseif {![dict exists $node_mean $load]} {
+                lappend pending [[[$load getInst] findITerm X] getNet]
+            }
+        }
+    }
+    puts [format "Clock trim pix_clk round %d: target %.3f ns, %d buffers" $round $pix_target $inserted]
+    if {$inserted == 0} break
+}
 
 # Test clock muxes: core_clk from the trunk or distribution net that brings
 # the registers below each mux to the middle of the window in test mode. A
