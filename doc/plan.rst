@@ -438,35 +438,74 @@ bank's gate clocks its SRAM and its registers, and the SRAM's clock pin must
 not be later than its read register's.
 
 The core clock trunk runs from the corner pad to the centre of the spine on a
-wide non-default rule. It rises vertically on TopMetal1 near the west side of
-the core and turns east on Metal5 in the central band, where no SRAM lies
-below, so Metal5 over the SRAMs stays with the grid. At the spine centre it
-branches to the two channels and the central band. The Liberty fanout limit of
-8 binds the tree too, and five levels of at most 8 reach 32,768 sinks, more
-than the registers and gates of the core.
+wide non-default rule. It rises vertically near the west side of the core and
+turns east in the central band, where no SRAM lies below. The plan puts it on
+TopMetal1 up the west side and on Metal5 along the band, so that Metal5 over
+the SRAMs stays with the grid. At the spine centre it branches to the two
+channels and the central band.
+
+The tree below the trunk is built by the flow's own script
+(``flow/clock_tree.tcl``) ahead of the tool's tree builder, because the
+builder balances the groups behind clock gates only coarsely. Every core clock
+sink sees the same stages:
+
+#. the input pad and five trunk buffers (``sg13g2_buf_16``), the last one at
+   the spine centre;
+#. three distribution levels, each buffer driving at most eight buffers of the
+   level below. The upper buffers sit partway from their driver towards their
+   loads, which evens the wire lengths as an H-tree would;
+#. one node, which is either a clock gate or a buffer for a cluster of
+   ungated registers. Every clock gate is cloned so that each copy serves one
+   cluster of at most 32 of its registers within 250 um (width plus height).
+   A decode lane's gate thus becomes about twenty gates beside its registers,
+   and the 160 result buffer entries and the bank gates are cloned likewise;
+#. one leaf buffer (``sg13g2_buf_4``) for at most eight sinks. The SRAM clock
+   pins are sinks like the registers.
+
+The Liberty fanout limit of 8 binds every stage. The ``pix_clk`` tree below
+its test clock mux is built the same way, from a root buffer beside the mux,
+and the mux is placed beside the ``pix_clk`` pad. The ``ring_clk`` tree is the
+tool's.
+
+After the tree, the wires of the distribution still differ in length, and a
+clock gate is slower than a node buffer. A trim step measures the mean arrival
+of each node's registers at the slow corner and puts one small buffer
+(``sg13g2_buf_1``) per round ahead of the highest driver all of whose nodes
+arrive more than 0.31 ns before the latest node. In test mode the two test
+clock muxes take ``core_clk`` through two buffers from the trunk or
+distribution net that brings their registers into the same window.
 
 .. list-table::
    :header-rows: 1
 
    * - part of the core clock path
      - plan at slow
+     - run3 at slow, placement estimates
    * - input pad
      - 0.3 ns
+     - 0.14 ns
    * - trunk, about 2 mm on the wide rule
      - 0.9 ns
-   * - branch from the spine centre to a channel or the band
+     - 0.98 ns (five buffers)
+   * - distribution from the spine centre, three levels
      - 0.4 ns
-   * - clock gate
+     - 0.6 to 0.9 ns
+   * - clock gate or node buffer
      - 0.25 ns
-   * - five tree levels
-     - 1.2 ns
+     - 0.2 to 0.45 ns
+   * - leaf buffer
+     - 1.2 ns for five levels with the above
+     - 0.15 to 0.25 ns
    * - insertion delay from the pad
      - about 3.1 ns, limit 3.5 ns
+     - 2.30 to 2.63 ns
    * - skew
      - limit 0.6 ns
+     - 0.32 ns
 
-The 0.4 ns of margin is small, so the trunk is built first and the tree is
-measured from the pad after every clock-tree run.
+The estimates at placement use the kit's clock wire resistance of 2.5 Ohm per
+um, so the routed trunk on wide wires is faster than the table shows. The
+tree is measured from the pad after every clock-tree run.
 
 Resets
 ------
