@@ -1,5 +1,5 @@
-place-3: units against the SRAM rows, and lockup latch placement
-================================================================
+place-4: units against the SRAM rows, and lockup latch placement
+=================================================================
 
 In ``route-2`` 21 slew and 21 capacitance misses came from nets whose pins
 were placed on both sides of an SRAM row, and the worst clock-pin slew
@@ -19,7 +19,7 @@ the estimate adds twice the distance to the nearest gap. The picture is
 
 .. image:: laager_units.png
    :width: 700
-   :alt: placed cells coloured by unit, route-2 and the place-3 trial
+   :alt: placed cells coloured by unit, route-2 and the place-4 trial
 
 Where route-2 put the units
 ---------------------------
@@ -64,7 +64,7 @@ Of the 522 nets that span an SRAM row, the largest groups are inside
 decode lanes (40 and 32), from ``res_fifo`` to ``res_tx`` in channel 1 (21)
 and from ``res_tx`` to its pads (16).
 
-The place-3 trial
+The place-4 trial
 -----------------
 
 The trial (commit 6769a96) grouped the bank ports and lanes in an
@@ -116,7 +116,7 @@ repair was not reached.
 
    * - figure
      - route-2 (``3_place``)
-     - place-3 trial (``3_4_place_resized``)
+     - place-4 trial (``3_4_place_resized``)
    * - signal nets spanning an SRAM row
      - 522
      - 1,594
@@ -190,11 +190,11 @@ was not committed yet:
      - 17
      - 17
      - 1,259.8 um (``scan_lockup_10_0``)
-   * - place-3 trial, before legalization
+   * - place-4 trial, before legalization
      - 17
      - 0
      - 0.0 um
-   * - place-3 (``3_place``)
+   * - place-4 (``3_place``)
      - 17
      - 0
      - 26.2 um (``scan_lockup_4_0``)
@@ -204,7 +204,7 @@ was not committed yet:
 
    * - figure
      - route-2
-     - place-3
+     - place-4
    * - global placement iterations
      - 1,121
      - 1,578
