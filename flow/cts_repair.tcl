@@ -88,15 +88,13 @@ proc leaf_loads { net } {
     return $loads
 }
 
+set pad_nets {}
 foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
     if {[get_full_name $pad] in {pad_core_clk pad_pix_clk pad_ring_clk}} continue
     set output [get_pins -of_objects $pad -filter "direction == output"]
     set pad_output [[$block findInst [get_full_name $pad]] findITerm p2c]
     set net [$pad_output getNet]
-
-    # Hold repair after global routing once tried to buffer a pad's own net
-    # and stopped the flow (RSZ-3009 on pad_ring_in/p2c, run3)
-    $net setDoNotTouch 1
+    lappend pad_nets $net
 
     # rst_n needs delay only on the reset bypass, where shift times its
     # removal: the synchronizers' reset pins take it in function mode with
@@ -132,6 +130,13 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
     }
     add_delay_chain $net $loads $count
     puts [format "%s: %d delay cells" [get_full_name $pad] $count]
+}
+
+# Hold repair after global routing once tried to buffer a pad's own net
+# and stopped the flow (RSZ-3009 on pad_ring_in/p2c, run3), so the pads'
+# nets are left alone from here on
+foreach net $pad_nets {
+    $net setDoNotTouch 1
 }
 
 # Setup repair would take them out again as needless buffers. They join
