@@ -1,5 +1,4 @@
-# Repair on the routed database with extracted parasitics, as an ECO stage
-# between detailed routing and the final stage
+# ECO on the routed database with sign-off's parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -9,53 +8,68 @@ set ::clock_tree_built 1
 read_sdc $::env(LAAGER_SDC)
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics at both corners
-proc read_extracted { stem } {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$stem.spef
-    file delete $::env(DESIGN_NAME).totCap
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+# Sign-off's own extraction of this database, one SPEF per corner
+foreach corner $::env(CORNERS) {
+    set spef [glob -nocomplain $::env(LAAGER_ECO_PARASITICS)/${corner}_*.spef]
+    if {[llength $spef] != 1} {
+        utl::error FLW 191 "No single sign-off SPEF for corner $corner in $::env(LAAGER_ECO_PARASITICS)"
     }
+    read_spef -corner $corner $spef
 }
 
 proc eco_report { label } {
-    puts "ECO $label"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns -max
-    report_tns -min
-    report_checks -path_delay max -group_path_count 5 -format end
-    report_checks -path_delay min -group_path_count 5 -format end
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    foreach corner $::env(CORNERS) {
+        puts [format "ECO %s %s: setup %.3f ns (%.2f ns in all), hold %.3f ns (%.2f ns in all)" $label $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 }
 
-read_extracted 5_4_eco_before
-eco_report "before"
+eco_report before
+set start [clock seconds]
 
-# Instances as routed
+# Cells and connections as routed
 set block [ord::get_db_block]
+proc placement { inst } {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+proc connections { net } {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    lsort $pins
+}
 array set routed {}
 foreach inst [$block getInsts] {
-    set routed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set routed([$inst getName]) [placement $inst]
+}
+array set routed_pins {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set routed_pins([$net getName]) [connections $net]
 }
 
 remove_fillers
 source flow/fastroute.tcl
+source flow/grt_capacity.tcl
 global_route -start_incremental
 
-# Slew and capacitance with the flow's margins, then setup and hold at both
-# corners, on the extracted wires
+# New nets get no wire load while the rest keep their extracted parasitics
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 200
 
-# Only new and changed cells move
+# Only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
-    if {[info exists routed([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex $routed([$inst getName]) 0] eq [[$inst getMaster] getName]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists routed($name)]
+        && [lindex $routed($name) 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -66,40 +80,65 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every signal wire goes, and the router starts again from the global
-# routes. On route-1's wires read back from the database, an incremental
-# detailed route stopped on DRT-1010 at SRAM pins, and with those nets
-# cleared it began with 486,510 shorts and spacing faults, most of them on
-# shapes outside the rows.
-set changed_insts 0
+# A net is routed again where its pins changed or one of its cells moved.
+# The clock trunk's double-width nets go too, whole: read back from the
+# database, the router cut both of them open while it mended its
+# neighbours (route-2).
+set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists routed($name)]
-        || $routed($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        incr changed_insts
+    if {![info exists routed($name)] || $routed($name) ne [placement $inst]} {
+        lappend changed_insts $name
     }
 }
-set cleared 0
+set changed_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![info exists routed_pins($name)] || $routed_pins($name) ne [connections $net]
+        || [$net getNonDefaultRule] ne "NULL"}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$routed([$inst getName]) ne [placement $inst]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {!$changed} continue
+    incr changed_nets
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr cleared
     }
 }
-puts "ECO: $changed_insts cells new, resized or moved; wires of $cleared nets cleared"
+puts "ECO: [llength $changed_insts] cells new, resized or moved; $changed_nets nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
-detailed_route {*}$route_args
+# Every round of the router must end clean. DETAILED_ROUTE_ARGS, as in the
+# stock route stage, replaces the seed and verbosity.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
+} else {
+    lappend route_args -or_seed $::env(OR_SEED) -verbose 1
+}
+proc route_eco { } {
+    detailed_route {*}$::route_args
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+        utl::error FLW 192 "Detailed routing after the ECO left $violations violations"
+    }
+}
+route_eco
 
 # Rerouted long nets can break the antenna rules again
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     repair_antennas -ratio_margin 30
-    detailed_route {*}$route_args
+    route_eco
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
@@ -109,9 +148,8 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-read_extracted 5_4_eco_after
-eco_report "after"
 check_supplies eco
+puts [format "ECO: %d nets routed again, %d s from the first repair to the fill" \
+    $changed_nets [expr {[clock seconds] - $start}]]
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
