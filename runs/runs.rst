@@ -98,3 +98,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - 0 (router); deck clean
      - 66,127 cells, 1.328 mm2, 73.3% of the core with SRAMs
      - ``route-2.rst``
+   * - ``bench-3``
+     - 2c8d9ca
+     - RTL bench, coverage and mutants, with the probe runs as an extra bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-3.rst``
