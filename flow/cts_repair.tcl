@@ -52,7 +52,13 @@ proc hold_cells { pin } {
 # A chain of delay cells between a net and some of its loads
 proc add_delay_chain { net loads count } {
     set block [ord::get_db_block]
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
+
+    # At the first load's pin, not its cell's origin: chains placed at an
+    # SRAM's corner lengthened the wiring by 0.9 m and congested global
+    # routing (run3b)
+    set pin [[lindex $loads 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     for {set i 0} {$i < $count} {incr i} {
         set name [$net getName]_hold_$i
         while {[$block findInst $name] ne "NULL"} {
