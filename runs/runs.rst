@@ -108,3 +108,43 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      -
      -
      - ``bench-3.rst``
+   * - ``place-4``
+     - 6769a96, 7fad26b
+     - placement with the units held to their side of the SRAM rows (trial), and lockup latches at their registers
+     - -11.61 (trial)
+     -
+     -
+     -
+     - not routed
+     - 1,594 nets across an SRAM row, against 522
+     - ``place-4.rst``
+   * - ``power-grid``
+     - b98492b to 8a99b0a
+     - the supply grid at a 30 um strap pitch, judged on route-2's databases
+     -
+     -
+     -
+     -
+     -
+     - IR drop 1.41%, supply current density 37.0% of the LEF limit on the tree stage
+     - ``power-grid.rst``
+   * - ``eco-1``
+     - f873f84
+     - incremental ECO on route-2's routed database
+     - -0.72 (sign-off)
+     -
+     - +0.05 function, -1.09 shift (sign-off)
+     -
+     - 0 after 648 nets routed again
+     -
+     - ``eco-1.rst``
+   * - ``tree-1``
+     - f9e88d6 to 605bb69
+     - the project's own core clock tree, tree stage alone on route-2's placement
+     - +0.05 (tree stage)
+     - 0.00
+     - +0.04 (tree stage)
+     - 0 at 17.5% (``run3``)
+     -
+     - insertion 2.83 ns, skew 0.32 ns function and 0.52 ns shift (placement estimates)
+     - ``tree-1.rst``
