@@ -37,13 +37,14 @@ proc corner_slack { pin path_delay corner } {
 # Each cell is about 0.55 ns at slow and 0.23 ns at fast
 set ::cell_delay {slow 0.55 fast 0.23}
 set ::delay_cells {}
+set ::delay_nets {}
 
 # Cells needed ahead of a pin for hold or removal at both corners
-proc hold_cells { pin } {
+proc hold_cells { pin {margin 0.1} } {
     set count 0
     foreach corner $::env(CORNERS) {
         set slack [corner_slack $pin min $corner]
-        set needed [expr {int(ceil((0.1 - $slack) / [dict get $::cell_delay $corner]))}]
+        set needed [expr {int(ceil(($margin - $slack) / [dict get $::cell_delay $corner]))}]
         set count [expr {max($count, $needed)}]
     }
     return $count
@@ -76,6 +77,7 @@ proc add_delay_chain { net loads count } {
         [$cell findITerm X] connect $next
         set loads [list [$cell findITerm A]]
         lappend ::delay_cells $cell
+        lappend ::delay_nets $next
     }
 }
 
@@ -110,7 +112,7 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
         foreach load [leaf_loads $net] {
             if {[[$load getMTerm] getName] eq "RESET_B"} continue
             set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
-            set count [hold_cells [get_pins $pin]]
+            set count [hold_cells [get_pins $pin] 0.3]
             if {$count <= 0} continue
             add_delay_chain [$load getNet] [list $load] $count
             puts [format "%s: %d delay cells ahead of the reset bypass at %s" [get_full_name $pad] $count $pin]
@@ -118,7 +120,9 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
         continue
     }
 
-    set count [hold_cells $output]
+    # 0.3 ns of margin, since global-route parasitics took it away: run3c
+    # was short on ring_in after its three cells
+    set count [hold_cells $output 0.3]
 
     # The pixel port's setup budget is tight and bounds the count. The other
     # inputs are either static in function or have most of the period.
@@ -139,9 +143,10 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
 }
 
 # Hold repair after global routing once tried to buffer a pad's own net
-# and stopped the flow (RSZ-3009 on pad_ring_in/p2c, run3), so the pads'
-# nets are left alone from here on
-foreach net $pad_nets {
+# and stopped the flow (RSZ-3009 on pad_ring_in/p2c in run3, on the last of
+# ring_in's delay cells in run3c), so the pads' and the chains' nets are
+# left alone from here on
+foreach net [concat $pad_nets $::delay_nets] {
     $net setDoNotTouch 1
 }
 
@@ -220,6 +225,7 @@ repair_timing_helper -hold -max_iterations 400
 # -0.30 ns after 728 hold buffers).
 estimate_parasitics -placement
 set first_sram_cell [llength $::delay_cells]
+set first_sram_net [llength $::delay_nets]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *] \
              -filter "direction == input"] {
     if {[string match *CLK* [get_property $pin lib_pin_name]]} continue
@@ -232,6 +238,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_
 global_connect
 foreach cell [lrange $::delay_cells $first_sram_cell end] {
     $cell setDoNotTouch 1
+}
+foreach net [lrange $::delay_nets $first_sram_net end] {
+    $net setDoNotTouch 1
 }
 puts "SRAM input hold: [expr {[llength $::delay_cells] - $first_sram_cell}] delay cells"
 detailed_placement
