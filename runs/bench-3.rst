@@ -105,7 +105,10 @@ design's bench 20 s, ``ring`` 1.1 s, ``bist`` 1.3 s and ``ready_random``
 check took 161 s with its build, coverage 159 s and mutants 486 s. The
 trial run with the probe build took 201 s, 204 s and 391 s. ``bist``,
 ``bist_fault``, ``clock_gates``, ``ready_random`` and ``ring`` also passed with
-seeds 2 to 5.
+seeds 2 to 5. The twelve runs of the design's bench, with the longer
+``ready_random``, ``bist`` and ``ring``, pass on the synthesised and final
+netlists of ``route-2`` as well (``signoff run signoff/laager.toml --only
+gatesim -j 3``, 24 of 24 items, 204 s).
 
 Each new check fails on a bad input
 -----------------------------------
