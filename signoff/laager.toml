@@ -28,6 +28,16 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Runs that plant stuck SRAM bits and watch the bank and lane clock gates,
+# through probes bound into the kit's models, which the design's bench may
+# not reach inside
+[[extra_bench]]
+top = "laager_tb"
+files = ["tb/laager_tb.sv", "tb/laager_probes.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist_fault", "+test=clock_gates"]
+
 # Drivers on the inputs that the locked port entries leave without one in function
 [[timing.port]]
 name = "core_clk"
