@@ -37,7 +37,6 @@ proc corner_slack { pin path_delay corner } {
 # Each cell is about 0.55 ns at slow and 0.23 ns at fast
 set ::cell_delay {slow 0.55 fast 0.23}
 set ::delay_cells {}
-set ::delay_nets {}
 
 # Cells needed ahead of a pin for hold or removal at both corners
 proc hold_cells { pin {margin 0.1} } {
@@ -77,7 +76,6 @@ proc add_delay_chain { net loads count } {
         [$cell findITerm X] connect $next
         set loads [list [$cell findITerm A]]
         lappend ::delay_cells $cell
-        lappend ::delay_nets $next
     }
 }
 
@@ -96,13 +94,11 @@ proc leaf_loads { net } {
     return $loads
 }
 
-set pad_nets {}
 foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
     if {[get_full_name $pad] in {pad_core_clk pad_pix_clk pad_ring_clk}} continue
     set output [get_pins -of_objects $pad -filter "direction == output"]
     set pad_output [[$block findInst [get_full_name $pad]] findITerm p2c]
     set net [$pad_output getNet]
-    lappend pad_nets $net
 
     # rst_n needs delay only on the reset bypass, where shift times its
     # removal: the synchronizers' reset pins take it in function mode with
@@ -140,14 +136,6 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
     }
     add_delay_chain $net $loads $count
     puts [format "%s: %d delay cells" [get_full_name $pad] $count]
-}
-
-# Hold repair after global routing once tried to buffer a pad's own net
-# and stopped the flow (RSZ-3009 on pad_ring_in/p2c in run3, on the last of
-# ring_in's delay cells in run3c), so the pads' and the chains' nets are
-# left alone from here on
-foreach net [concat $pad_nets $::delay_nets] {
-    $net setDoNotTouch 1
 }
 
 # Setup repair would take them out again as needless buffers. They join
@@ -216,8 +204,12 @@ estimate_parasitics -placement
 
 # Setup first, then hold with delay cells, mainly ahead of the SRAM inputs
 repair_timing_helper -setup
-# A few hundred rounds fix all but the paths that need the pads' delay cells
+# A few hundred rounds fix all but the paths that need the pads' delay
+# cells. Those are left out: repair there would buffer a pad's own net or
+# its delay cells' nets, which stopped the flow with RSZ-3009 and ODB-0373.
+set_false_path -hold -from [all_inputs -no_clocks]
 repair_timing_helper -hold -max_iterations 400
+unset_path_exceptions -hold -from [all_inputs -no_clocks]
 
 # SRAM inputs that hold repair left short get delay cells right ahead of the
 # pin. Their setup has several nanoseconds to spare, while repair at the
@@ -225,7 +217,6 @@ repair_timing_helper -hold -max_iterations 400
 # -0.30 ns after 728 hold buffers).
 estimate_parasitics -placement
 set first_sram_cell [llength $::delay_cells]
-set first_sram_net [llength $::delay_nets]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *] \
              -filter "direction == input"] {
     if {[string match *CLK* [get_property $pin lib_pin_name]]} continue
@@ -238,9 +229,6 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_
 global_connect
 foreach cell [lrange $::delay_cells $first_sram_cell end] {
     $cell setDoNotTouch 1
-}
-foreach net [lrange $::delay_nets $first_sram_net end] {
-    $net setDoNotTouch 1
 }
 puts "SRAM input hold: [expr {[llength $::delay_cells] - $first_sram_cell}] delay cells"
 detailed_placement

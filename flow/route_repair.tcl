@@ -7,7 +7,11 @@ source flow/checks.tcl
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper -setup
+# The input pads' hold is their delay cells' from the tree stage, since
+# repair would buffer a pad's own net (RSZ-3009 in run3)
+set_false_path -hold -from [all_inputs -no_clocks]
 repair_timing_helper -hold -max_iterations 400
+unset_path_exceptions -hold -from [all_inputs -no_clocks]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
