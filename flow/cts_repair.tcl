@@ -100,18 +100,22 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
     set pad_output [[$block findInst [get_full_name $pad]] findITerm p2c]
     set net [$pad_output getNet]
 
-    # rst_n needs delay only on the reset bypass, where shift times its
-    # removal: the synchronizers' reset pins take it in function mode with
-    # 3.5 ns of input delay, and route-2 missed their recovery by 1.67 ns
-    # with the cells on the whole net
+    # rst_n gets its delay cells pin by pin. The reset bypass needs enough
+    # for shift removal. The synchronizers' reset pins need enough for
+    # function removal and no more, since their recovery has 3.5 ns of input
+    # delay: route-2, with the bypass's cells on the whole net, missed that
+    # recovery by 1.67 ns.
     if {[get_full_name $pad] eq "pad_rst_n"} {
         foreach load [leaf_loads $net] {
-            if {[[$load getMTerm] getName] eq "RESET_B"} continue
             set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
             set count [hold_cells [get_pins $pin] 0.3]
+            if {[[$load getMTerm] getName] eq "RESET_B"} {
+                set room [expr {int(floor(([corner_slack [get_pins $pin] max slow] - 0.5) / [dict get $::cell_delay slow]))}]
+                set count [expr {min($count, $room)}]
+            }
             if {$count <= 0} continue
             add_delay_chain [$load getNet] [list $load] $count
-            puts [format "%s: %d delay cells ahead of the reset bypass at %s" [get_full_name $pad] $count $pin]
+            puts [format "%s: %d delay cells ahead of %s" [get_full_name $pad] $count $pin]
         }
         continue
     }
