@@ -62,7 +62,10 @@ global_route -start_incremental
 # New nets get no wire load while the rest keep their extracted parasitics
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
+# The input pads' hold is their delay cells', as in the tree stage
+set_false_path -hold -from [all_inputs -no_clocks]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 200
+unset_path_exceptions -hold -from [all_inputs -no_clocks]
 
 # Only new and resized cells move
 set locked {}
@@ -117,6 +120,10 @@ puts "ECO: [llength $changed_insts] cells new, resized or moved; $changed_nets n
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
+
+# The trunk, routed again whole, keeps its guides on TopMetal1 and Metal5
+source flow/trunk_guides.tcl
+source flow/routing_layers.tcl
 
 # Every round of the router must end clean. DETAILED_ROUTE_ARGS, as in the
 # stock route stage, replaces the seed and verbosity.

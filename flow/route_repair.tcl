@@ -51,3 +51,6 @@ if {$setup_slack < -$::env(LAAGER_ROUTE_SETUP_LIMIT)
         $setup_slack $setup_total $::env(LAAGER_ROUTE_SETUP_LIMIT)]
 }
 puts [format "Setup after global routing: %.3f ns worst, %.2f ns in all" $setup_slack $setup_total]
+
+# The trunk's guides on TopMetal1 and Metal5, once nothing reroutes it
+source flow/trunk_guides.tcl
