@@ -438,11 +438,15 @@ bank's gate clocks its SRAM and its registers, and the SRAM's clock pin must
 not be later than its read register's.
 
 The core clock trunk runs from the corner pad to the centre of the spine on a
-wide non-default rule. It rises vertically near the west side of the core and
-turns east in the central band, where no SRAM lies below. The plan puts it on
-TopMetal1 up the west side and on Metal5 along the band, so that Metal5 over
-the SRAMs stays with the grid. At the spine centre it branches to the two
-channels and the central band.
+wide non-default rule (double width and spacing). It rises vertically on
+TopMetal1 near the west side of the core, between the supply straps and over
+the SRAM rows, and turns east on Metal5 in the central band, where no SRAM
+lies below, so Metal5 over the SRAMs stays with the grid. At the spine centre
+it branches to the two channels and the central band. The global router keeps
+every net on Metal2 to Metal5, so after global routing the trunk's nets get
+guides of their own (``flow/trunk_guides.tcl``): a via stack at each pin, the
+vertical run on TopMetal1 and the horizontal run on Metal5. Detailed routing
+may use TopMetal1, where only the trunk has guides.
 
 The tree below the trunk is built by the flow's own script
 (``flow/clock_tree.tcl``) ahead of the tool's tree builder, because the
