@@ -100,23 +100,30 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
     set pad_output [[$block findInst [get_full_name $pad]] findITerm p2c]
     set net [$pad_output getNet]
 
-    # rst_n gets its delay cells pin by pin. The reset bypass needs enough
-    # for shift removal. The synchronizers' reset pins need enough for
-    # function removal and no more, since their recovery has 3.5 ns of input
-    # delay: route-2, with the bypass's cells on the whole net, missed that
-    # recovery by 1.67 ns.
+    # rst_n gets its delay cells pin by pin, enough for removal and no more
+    # than function recovery allows, since rst_n has 3.5 ns of input delay.
+    # The flow's 30 ns bound on rst_n, there for shift, hides that recovery,
+    # so it is lifted while the room is measured. route-2, with cells on the
+    # whole net, missed recovery by 1.67 ns, and route-3, with shift's count
+    # ahead of the bypass gate that also resets the pixel side's core-reset
+    # synchronizer, by 0.81 ns.
     if {[get_full_name $pad] eq "pad_rst_n"} {
-        foreach load [leaf_loads $net] {
+        set loads [leaf_loads $net]
+        set counts {}
+        foreach load $loads {
+            lappend counts [hold_cells [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] 0.3]
+        }
+        unset_path_exceptions -from [get_ports rst_n]
+        sta::find_timing -full_update
+        foreach load $loads count $counts {
             set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
-            set count [hold_cells [get_pins $pin] 0.3]
-            if {[[$load getMTerm] getName] eq "RESET_B"} {
-                set room [expr {int(floor(([corner_slack [get_pins $pin] max slow] - 0.5) / [dict get $::cell_delay slow]))}]
-                set count [expr {min($count, $room)}]
-            }
+            set room [expr {int(floor(([corner_slack [get_pins $pin] max slow] - 0.5) / [dict get $::cell_delay slow]))}]
+            set count [expr {min($count, $room)}]
             if {$count <= 0} continue
             add_delay_chain [$load getNet] [list $load] $count
             puts [format "%s: %d delay cells ahead of %s" [get_full_name $pad] $count $pin]
         }
+        set_max_delay 30.0 -ignore_clock_latency -from [get_ports rst_n]
         continue
     }
 
