@@ -148,3 +148,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      -
      - insertion 2.83 ns, skew 0.32 ns function and 0.52 ns shift (placement estimates)
      - ``tree-1.rst``
+   * - ``route-3``
+     - 1a7018a
+     - ``make signoff`` in a clean clone: the project's clock tree, the trunk on TopMetal1 and Metal5, the ECO
+     - -1.263 (sign-off)
+     - -30.28 (sign-off)
+     - -0.013 output, fast (sign-off); recovery -0.809
+     - 0 at 17.5%
+     - 0 (router); deck clean
+     - 65,522 cells, 1.227 mm2; SIGNOFF OPEN, 26 checks passed
+     - ``route-3.rst``
