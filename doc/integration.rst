@@ -423,11 +423,9 @@ Not signed off
 
 The chip is not signed off yet. The project README (sections Status and What
 is open) holds the open items with their current figures and the run that
-made each. Some of them are at the pins, for example the recovery of
-``rst_n`` into the pixel domain, the hold of ``ring_in`` in scan shift and a
-result output, so the port timing above is the specification's and not yet
-met in every case. Until the hold of ``ring_in`` in shift is met, the tester
-should keep ``ring_in`` constant in test mode.
-
-The result pads were changed from 30 mA to 16 mA after run ``route-2``, so
-that run's timing of the result port is for 30 mA pads.
+made each. Some of them are at the pins: in run ``route-3`` the recovery of
+``rst_n`` into the pixel side's core-reset synchronizer misses by 0.81 ns at
+slow, and the hold of ``res_valid`` at fast by 13 ps, so the port timing
+above is the specification's and not yet met in every case. Until the
+recovery is met, ``rst_n`` should be released at least 1 ns earlier in the
+``core_clk`` cycle than the 3.5 ns input delay allows.
