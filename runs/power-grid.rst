@@ -137,3 +137,32 @@ What is not checked
      VSS   Metal1: 1.1079 mA/um (0.487 mA) at 645.3 2011.0 um, 184.7% of the derated limit 0.6 (rail)
      ir_drop_125: FAIL 5.106% (VDD 5.106%, VSS 2.448%) over the limit of 2.0% of 1.2 V
      supply_em: FAIL 588.9% of the LEF limit on TopMetal2 at 2187.6 2115.0 um, over the derated 60%
+
+The grid on the routed chip: route-3
+------------------------------------
+
+``make own-checks`` on ``route-3``'s final database (commit 1a7018a), with
+the activity of the sustained run's last decode pass. ``runs/power-grid-ir.png``
+is this run's IR-drop map, VDD on the left and VSS on the right, from 0 (blue)
+to the 24 mV limit (red).
+
+.. code-block:: text
+
+   Workload: the sustained run's last decode pass, 969,430 to 978,102 ns (8,672 ns)
+   Power at 1.0x: cells 110.66 mW, SRAMs 57.31 mW, core 167.97 mW
+   Analysed at 1.25x: 209.96 mW, 175.0 mA into VDD and out of VSS
+   VDD: 15.25 mV, 1.271%, at FILLER_437_816/VDD (758.9, 2022.3 um)
+   VSS: 15.35 mV, 1.279%, at FILLER_433_2614/VSS (1620.5, 2011.0 um)
+   rail  layer          worst unit              mA     x um     y um  derated of derated  of LEF  from
+   VDD   Metal1        0.3299 mA/um          0.145    840.3   1591.4      0.6      55.0%   33.0%  rail
+   VDD   TopMetal2     4.4900 mA/um         17.960   2173.6   2099.9      9.6      46.8%   28.1%  solver
+   VSS   TopMetal2     5.1710 mA/um         51.710    761.5   2324.6      9.6      53.9%   32.3%  solver
+   VSS   TopVia2       2.2392 mA per cut     7.464    764.8   2322.1        6      37.3%   22.4%  solver
+   VDD solver's Metal1 figure, not judged: 0.4630 mA/um (0.204 mA) at (465.7, 1432.6 um)
+   ir_drop_125: PASS 1.279% (VDD 1.271%, VSS 1.279%) within the limit of 2.0% of 1.2 V
+   supply_em: PASS 33.0% of the LEF limit on Metal1 at 840.3 1591.4 um, within the derated 60%
+
+IR drop keeps 0.72 points of margin against 2%, and the worst current
+density is 33.0% of the LEF limit against 60%, on a Metal1 rail. The
+solver's own Metal1 figure, which the check does not judge, would be 46.3%
+of the LEF limit and pass as well.
