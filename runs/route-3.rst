@@ -162,6 +162,34 @@ Findings
   ``clock_trunk_1_net``.
 
 
+Clock report
+------------
+
+From ``scripts/check_clock.py`` on the final database (the project's clock
+check, run by ``make own-checks``):
+
+.. code-block:: text
+
+   corner   mode    sinks  SRAM  earliest    latest    skew   latest sink
+   slow     func    10210    16     1.958     2.563   0.605   u_core.u_bank_b3.u_sram.u_macro/A_BIST_CLK
+   slow     shift   10973    16     1.958     2.592   0.634   u_core.u_pix_rx.entry_store[10].word[19]$_DFF_P_/CLK
+   typical  func    10210    16     1.315     1.725   0.410   u_core.u_bank_b3.u_sram.u_macro/A_BIST_CLK
+   fast     func    10210    16     0.926     1.243   0.317   u_core.u_bank_b3.u_sram.u_macro/A_BIST_CLK
+
+   clock     corner    sinks  earliest    latest    skew
+   pix_clk   slow        550     1.733     2.122   0.389
+   ring_clk  slow        213     1.157     1.313   0.156
+
+   res_clk   corner    pad input  pad pin  registers  earliest    latest    lead
+             slow          1.295    4.883         37     1.760     2.081   0.465
+
+The latest sink at slow in function mode is one SRAM clock pin,
+``u_bank_b3``'s ``A_BIST_CLK``, 0.28 ns after the same SRAM's ``A_CLK``
+(2.280 ns): the two pins of one SRAM went to different leaf buffers. Without
+it the function-mode skew would be about 0.45 ns. The trunk's nets carry the
+``clock_trunk`` rule (3.28 um on TopMetal1, 0.4 um on Metal2 to Metal5, double
+spacing).
+
 Latency of the core clock
 -------------------------
 
