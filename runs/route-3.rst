@@ -67,7 +67,11 @@ The misses, from sign-off's reports:
    fail slew/func/slow_1p08V_125C: 8 pins over; worst _65068_/B 2.977 ns (at most 2.507)
    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst place28513/X 319.3 fF (at most 300)
 
-The project's own checks (``make own-checks``):
+``make signoff`` then ran the project's own checks, the gate-level checks
+and the floorplan rules, and exited with 1 because two own checks fail. The
+scan flush on the final netlist (16 chains, 10,940 registers, 83 s), the
+four-state reset check and every floorplan and scan chain rule pass. The
+own checks:
 
 .. code-block:: text
 
