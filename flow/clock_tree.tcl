@@ -41,9 +41,18 @@ proc pin_name { iterm } {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# An item is {x y iterm}, in microns, at the pin's instance
+# An item is {x y iterm}, in microns, at the pin's instance, or at the pin
+# itself on an SRAM. At the SRAM's centre, route-3 put u_bank_b3's clock
+# leaves 200 um from its pins, below the SRAM where the pins are on top, and
+# gave its A_CLK and A_BIST_CLK leaves of their own: its A_BIST_CLK came
+# 0.28 ns after its A_CLK and was the latest sink of all.
 proc item_of { iterm } {
-    set box [[$iterm getInst] getBBox]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$iterm getBBox]
+    } else {
+        set box [$inst getBBox]
+    }
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
     return [list $x $y $iterm]

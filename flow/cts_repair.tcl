@@ -103,7 +103,10 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
     # rst_n gets its delay cells pin by pin, enough for removal and no more
     # than function recovery allows, since rst_n has 3.5 ns of input delay.
     # The flow's 30 ns bound on rst_n, there for shift, hides that recovery,
-    # so it is lifted while the room is measured. route-2, with cells on the
+    # so it is lifted while the room is measured, in function mode: with
+    # test_mode free the test reset bypass gates also read as function
+    # paths into the pixel side, bound by the 8.695 ns crossing, and got no
+    # cells, which left shift removal at -1.02 ns. route-2, with cells on the
     # whole net, missed recovery by 1.67 ns, and route-3, with shift's count
     # ahead of the bypass gate that also resets the pixel side's core-reset
     # synchronizer, by 0.81 ns.
@@ -114,6 +117,7 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
             lappend counts [hold_cells [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] 0.3]
         }
         unset_path_exceptions -from [get_ports rst_n]
+        set_case_analysis 0 [get_ports test_mode]
         sta::find_timing -full_update
         foreach load $loads count $counts {
             set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
@@ -123,6 +127,7 @@ foreach pad [get_cells -filter "ref_name == sg13g2_IOPadIn" pad_*] {
             add_delay_chain [$load getNet] [list $load] $count
             puts [format "%s: %d delay cells ahead of %s" [get_full_name $pad] $count $pin]
         }
+        unset_case_analysis [get_ports test_mode]
         set_max_delay 30.0 -ignore_clock_latency -from [get_ports rst_n]
         continue
     }

@@ -8,14 +8,23 @@ set ::clock_tree_built 1
 read_sdc $::env(LAAGER_SDC)
 set_propagated_clock [all_clocks]
 
-# Sign-off's own extraction of this database, one SPEF per corner
-foreach corner $::env(CORNERS) {
-    set spef [glob -nocomplain $::env(LAAGER_ECO_PARASITICS)/${corner}_*.spef]
-    if {[llength $spef] != 1} {
-        utl::error FLW 191 "No single sign-off SPEF for corner $corner in $::env(LAAGER_ECO_PARASITICS)"
+# Placement estimates first, then sign-off's own extraction of this database,
+# one SPEF per corner. Every net keeps its extracted wires until the repair
+# changes it, and a net that the repair makes or changes gets a placement
+# estimate. With the SPEF alone those nets had no wire load (EST-0027), and
+# route-3's repair put sg13g2_buf_1 on 210 to 270 fF of routed clock-gate
+# enable wire, which left setup 0.49 ns worse than before the ECO.
+proc eco_read_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        set spef [glob -nocomplain $::env(LAAGER_ECO_PARASITICS)/${corner}_*.spef]
+        if {[llength $spef] != 1} {
+            utl::error FLW 191 "No single sign-off SPEF for corner $corner in $::env(LAAGER_ECO_PARASITICS)"
+        }
+        read_spef -corner $corner $spef
     }
-    read_spef -corner $corner $spef
 }
+eco_read_parasitics
 
 proc eco_report { label } {
     foreach corner $::env(CORNERS) {
@@ -59,13 +68,7 @@ source flow/fastroute.tcl
 source flow/grt_capacity.tcl
 global_route -start_incremental
 
-# New nets get no wire load while the rest keep their extracted parasitics
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
-# The input pads' hold is their delay cells', as in the tree stage
-set_false_path -hold -from [all_inputs -no_clocks]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 200
-unset_path_exceptions -hold -from [all_inputs -no_clocks]
+source flow/eco_repair.tcl
 
 # Only new and resized cells move
 set locked {}
