@@ -185,12 +185,13 @@ set core [$block getCoreArea]
 set x [expr {min(max($pad_x, [$core xMin]), [$core xMax] - 10000)}]
 set y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 10000)}]
 set inserted 0
-# res_clk stays 0.8 ns ahead of the registers, which the output hold at the
-# pins needs after routing (-0.48 ns with equal arrivals, route-1), while
-# setup keeps about 2 ns. Timing is brought up to date in full after each
+# res_clk stays 0.9 to 1.05 ns ahead of the registers, which the output
+# hold at the pins needs after routing (-0.48 ns with equal arrivals in
+# route-1, -0.013 ns at fast with a lead of 0.76 ns in route-3), while setup
+# keeps about 1 ns (1.26 ns in route-3). Timing is brought up to date in full after each
 # buffer: with incremental updates route-1's chain ended level with the
 # registers instead of 0.8 ns ahead of them.
-while {[slow_arrival pad_res_clk/c2p] < $target - 0.8 && $inserted < 40} {
+while {[slow_arrival pad_res_clk/c2p] < $target - 1.05 && $inserted < 40} {
     set net [$forward getNet]
     set name res_clk_delay_$inserted
     set buffer [odb::dbInst_create $block $buffer_master $name]
