@@ -36,7 +36,7 @@ top = "laager_tb"
 files = ["tb/laager_tb.sv", "tb/laager_probes.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=bist_fault", "+test=clock_gates"]
+plusargs = ["+test=bist_fault", "+test=clock_gates", "+test=bist_restart"]
 
 # Drivers on the inputs that the locked port entries leave without one in function
 [[timing.port]]

@@ -923,6 +923,87 @@ module laager_tb;
             fail("no abort of the sweep landed, although BIST_START had 16 core edges to cross");
     endtask
 
+    // Run: bist_restart
+    // March C- makes 10 x 512 accesses to a single-port bank, so no run ends
+    // before 5,120 core cycles after its command, and the bist run's 5,300
+    // cycles bound the end. A command takes up to 1 us to act and STATUS may
+    // be 1 us old, so each read below keeps at least 1 us clear of both.
+    task automatic expect_status_at(input real time_ns, input logic [15:0] expected, input string what);
+        wait_until(time_ns);
+        expect_register(STATUS, expected, 16'h007F, what);
+    endtask
+
+    task automatic bist_command(input logic [15:0] bits, output real stop_time);
+        write_register(CONTROL, bits);
+        stop_time = u_ring.stop_time;
+    endtask
+
+    task automatic expect_full_bist(input real started, input string what);
+        real earliest_end;
+        real latest_end;
+        earliest_end = started + 5120.0 * core_period;
+        latest_end = started + 1000.0 + 5300.0 * core_period;
+        expect_status_at(started + 2000.0, BIST_RUNNING, {what, ", after its start"});
+        expect_status_at(earliest_end - 2500.0, BIST_RUNNING, {what, ", before the shortest run has ended"});
+        expect_status_at(latest_end + 1500.0, BIST_DONE | BIST_PASS, {what, ", after the longest run has ended"});
+        expect_register(BIST_FAIL, 16'h0000, ALL, what);
+        expect_register(ERRORS, 16'h0000, ALL, what);
+    endtask
+
+    task automatic run_bist_restart();
+        real started;
+        real second;
+        real restarted;
+        longint unsigned pairs_before;
+
+        pairs_before = u_receiver.total_pairs;
+
+        // BIST_START while BIST runs: no restart of the run, no BIST_REFUSED
+        bist_command(BIST_START, started);
+        expect_status_at(started + 2000.0, BIST_RUNNING, "BIST_START");
+        wait_until(started + 20000.0);
+        bist_command(BIST_START, second);
+        expect_status_at(second + 2000.0, BIST_RUNNING, "second BIST_START while BIST runs");
+        expect_register(ERRORS, 16'h0000, ALL, "second BIST_START while BIST runs");
+        if (second + 5120.0 * core_period < started + 1000.0 + 5300.0 * core_period + 2500.0)
+            fail("bench timing: a run restarted by the second BIST_START could end before the check");
+        expect_status_at(started + 1000.0 + 5300.0 * core_period + 1500.0, BIST_DONE | BIST_PASS,
+                         "run with a second BIST_START, at the end of the first run");
+        expect_register(BIST_FAIL, 16'h0000, ALL, "run with a second BIST_START");
+        expect_register(ERRORS, 16'h0000, ALL, "run with a second BIST_START");
+
+        // RESTART and BIST_START in one write while BIST runs: the run is
+        // aborted and no new one starts
+        bist_command(BIST_START, started);
+        expect_status_at(started + 2000.0, BIST_RUNNING, "BIST_START before RESTART | BIST_START");
+        wait_until(started + 10000.0);
+        bist_command(RESTART | BIST_START, restarted);
+        expect_status_at(restarted + 2000.0, BIST_DONE | BIST_ABORTED, "RESTART | BIST_START while BIST runs");
+        expect_status_at(restarted + 1000.0 + 5300.0 * core_period + 1500.0, BIST_DONE | BIST_ABORTED,
+                         "RESTART | BIST_START while BIST runs, after a full run's time");
+        expect_register(BIST_FAIL, 16'h0000, ALL, "RESTART | BIST_START while BIST runs");
+        expect_register(ERRORS, 16'h0000, ALL, "RESTART | BIST_START while BIST runs");
+
+        // The same write with BIST idle: restart first, then a full run
+        bist_command(RESTART | BIST_START, started);
+        expect_full_bist(started, "RESTART | BIST_START with BIST idle");
+
+        // RESTART late in a run aborts it, and the next BIST_START runs in full
+        bist_command(BIST_START, started);
+        expect_status_at(started + 2000.0, BIST_RUNNING, "BIST_START before RESTART");
+        wait_until(started + 40000.0);
+        bist_command(RESTART, restarted);
+        expect_status_at(restarted + 2000.0, BIST_DONE | BIST_ABORTED, "RESTART while BIST runs");
+        expect_register(BIST_FAIL, 16'h0000, ALL, "RESTART while BIST runs");
+        expect_register(ERRORS, 16'h0000, ALL, "RESTART while BIST runs");
+        bist_command(BIST_START, started);
+        expect_full_bist(started, "BIST_START after RESTART while BIST ran");
+
+        // No sequence was started, so no restart owed a window
+        expect_register(WINDOW_COUNT, 16'd0, ALL, "restarts during BIST");
+        expect_no_pairs_since(pairs_before, "restarts during BIST");
+    endtask
+
     // Run: params
     task automatic run_params();
         int differ;
@@ -1733,6 +1814,7 @@ module laager_tb;
                 "stale_words":    run_stale_words();
                 "restart":        run_restart();
                 "bist":           run_bist();
+                "bist_restart":   run_bist_restart();
                 "params":         run_params();
                 "ring":           run_ring();
                 "reset_traffic":  run_reset_traffic();
