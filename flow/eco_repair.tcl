@@ -1,5 +1,33 @@
 # The ECO's repairs on sign-off's parasitics
 
+# Clock buffers whose edge at a clock pin is slow get a size larger. The
+# limit is 150 ps at typical, and route-3 missed it at one pin (159 ps,
+# 0.23 ns at slow). The swap keeps every net and its extracted wires, but
+# it goes behind the estimator's back, so the parasitics are read afresh.
+set enlarged 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^clock_} [$inst getName]] || ![regexp {^sg13g2_buf_(1|2|4|8)$} $master -> size]} continue
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL"} continue
+    set slew 0.0
+    foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {![get_property $pin is_register_clock]} continue
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    if {$slew > 0.20} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+        puts [format "ECO: %s from %s, %.3f ns at slow at its clock pins" [$inst getName] $master $slew]
+        incr enlarged
+    }
+}
+if {$enlarged > 0} {
+    eco_read_parasitics
+    eco_report "after the clock buffers"
+}
+
 # Antenna diodes count as loads in the Liberty's fanout limit of 8, but not
 # in sign-off's. Route-3's ECO found 47 fanout violations on nets that
 # carry up to 16 diodes and inserted 90 buffers for them, sg13g2_buf_1 on
@@ -37,7 +65,7 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
     if {$flagged} continue
-    lappend held [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+    lappend held [get_nets [$net getName]]
 }
 puts "ECO: [llength $held] nets over the fanout limit only by their antenna diodes held out of repair_design"
 if {[llength $held] > 0} {
