@@ -28,6 +28,45 @@ if {$enlarged > 0} {
     eco_report "after the clock buffers"
 }
 
+# Nets that detour round an SRAM row have a slow edge or too much load in
+# the extraction, which repair_design did not mend, since it judges a net
+# that it changes on a straight Steiner tree (route-4: four nets of one load
+# at up to 3.2 ns at slow, five at up to 320 fF). Ahead of that repair, each
+# gets a strong buffer at its driver, which then drives the routed wire.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set detours [dict create]
+foreach line [split [sta::redirect_string_end] "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
+    dict set detours [$net getName] $driver
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set index 0
+dict for {name driver} $detours {
+    set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master eco_detour_$index]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [$driver getNet]
+    set input [odb::dbNet_create [ord::get_db_block] eco_detour_${index}_net]
+    $driver disconnect
+    $driver connect $input
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    puts "ECO: sg13g2_buf_8 eco_detour_$index at the driver of $name"
+    incr index
+}
+if {$index > 0} {
+    eco_read_parasitics
+    eco_report "after the detour buffers"
+}
+
 # Antenna diodes count as loads in the Liberty's fanout limit of 8, but not
 # in sign-off's. Route-3's ECO found 47 fanout violations on nets that
 # carry up to 16 diodes and inserted 90 buffers for them, sg13g2_buf_1 on
