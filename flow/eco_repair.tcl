@@ -28,6 +28,53 @@ if {$enlarged > 0} {
     eco_report "after the clock buffers"
 }
 
+# Test clock taps. In shift the pixel side takes core_clk through a tap on
+# the trunk, two tap buffers and its test clock mux, and route-4's latest
+# shift sink there came 0.12 ns after the latest in function (2.580 against
+# 2.464 ns at slow), which set the skew. The tap buffers go up a size at a
+# time, the one on the trunk first, while the shift sinks come later.
+proc eco_latest_core_sink {} {
+    set latest 0.0
+    foreach pin [get_pins -hierarchical * -filter is_register_clock] {
+        if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+set taps {}
+set tap_net [[[[ord::get_db_block] findInst u_core.u_pix_clock_mux.u_cell] findITerm A1] getNet]
+while {[$tap_net getFirstOutput] ne "NULL"} {
+    set tap [[$tap_net getFirstOutput] getInst]
+    if {![string match clock_tap_* [$tap getName]]} break
+    set taps [linsert $taps 0 $tap]
+    set tap_net [[$tap findITerm A] getNet]
+}
+for {set round 1} {$round <= 4} {incr round} {
+    set_case_analysis 0 [get_ports test_mode]
+    set function [eco_latest_core_sink]
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 1 [get_ports test_mode]
+    set shift [eco_latest_core_sink]
+    unset_case_analysis [get_ports test_mode]
+    puts [format "ECO: latest core clock sink at slow %.3f ns in function, %.3f ns in shift" $function $shift]
+    if {$shift <= $function + 0.01} break
+    set enlarged ""
+    foreach tap $taps {
+        set master [[$tap getMaster] getName]
+        if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master -> size]} {
+            $tap swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+            set enlarged "[$tap getName] from $master"
+            break
+        }
+    }
+    if {$enlarged eq ""} break
+    puts "ECO: test clock tap $enlarged"
+    eco_read_parasitics
+}
+
 # Nets that detour round an SRAM row have a slow edge or too much load in
 # the extraction, which repair_design did not mend, since it judges a net
 # that it changes on a straight Steiner tree (route-4: four nets of one load
