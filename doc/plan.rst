@@ -439,14 +439,17 @@ not be later than its read register's.
 
 The core clock trunk runs from the corner pad to the centre of the spine on a
 wide non-default rule (double width and spacing). It rises vertically on
-TopMetal1 near the west side of the core, between the supply straps and over
-the SRAM rows, and turns east on Metal5 in the central band, where no SRAM
+TopMetal1 near the west side of the core, in grid columns clear of the supply
+straps and west of the SRAM rows, and turns east on Metal5 in the central band, where no SRAM
 lies below, so Metal5 over the SRAMs stays with the grid. At the spine centre
 it branches to the two channels and the central band. The global router keeps
 every net on Metal2 to Metal5, so after global routing the trunk's nets get
 guides of their own (``flow/trunk_guides.tcl``): a via stack at each pin, the
-vertical run on TopMetal1 and the horizontal run on Metal5. Detailed routing
-may use TopMetal1, where only the trunk has guides.
+vertical run on TopMetal1 and the horizontal run on Metal5. A vertical run
+takes a 7.2 um column of the routing grid in which every TopMetal1 track
+keeps the wide spacing from the straps, and consecutive trunk nets take
+different columns (``runs/trunk-1.rst``). Detailed routing may use TopMetal1
+only along the trunk.
 
 The tree below the trunk is built by the flow's own script
 (``flow/clock_tree.tcl``) ahead of the tool's tree builder, because the

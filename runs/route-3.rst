@@ -161,9 +161,11 @@ Findings
   trunk (944d566); on ``run3c``'s global routes the router then used 996 um of
   TopMetal1, all of it the trunk's, and converged with no violation. Not yet
   run in a whole flow.
-* The trunk check fails on 74 um of Metal4 on ``clock_trunk_0_net``, between
-  the trunk buffer and the ``pix_clk`` test tap, and 24 um on
-  ``clock_trunk_1_net``.
+* The trunk check fails on 74 um of Metal4 on ``clock_trunk_0_net`` and
+  24 um on ``clock_trunk_1_net``. A later reading of this run's databases
+  (``trunk-1``) placed them along the vertical run, where the ECO's reroute
+  stepped down from TopMetal1 beside a supply strap, and not between the
+  trunk buffer and the ``pix_clk`` test tap, as first written here.
 
 
 Clock report

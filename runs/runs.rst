@@ -158,3 +158,23 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - 0 (router); deck clean
      - 65,522 cells, 1.227 mm2; SIGNOFF OPEN, 26 checks passed
      - ``route-3.rst``
+   * - ``bench-4``
+     - 3353a64
+     - RTL bench, coverage and mutants, with ``bist_restart`` in the extra bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-4.rst``
+   * - ``trunk-1``
+     - a4b6d82
+     - the trunk's guides, tested by routing the trunk again on a copy of route-3's ECO database
+     -
+     -
+     -
+     -
+     - 0 on the trunk nets
+     -
+     - ``trunk-1.rst``
