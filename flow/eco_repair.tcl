@@ -80,17 +80,29 @@ for {set round 1} {$round <= 4} {incr round} {
 # that it changes on a straight Steiner tree (route-4: four nets of one load
 # at up to 3.2 ns at slow, five at up to 320 fF). Ahead of that repair, each
 # gets a strong buffer at its driver, which then drives the routed wire.
+#
+# Routes that the ECO changes move by a few percent, so the search takes
+# nets over 90% of the limits: route-5's ECO left two nets at 303 and
+# 311 fF that were under 300 fF before it. The design-wide limits set for
+# the search are the tighter ones while it lasts, and then so loose that
+# the Liberty's limits bind again. A net that a strong buffer already
+# drives is left, since its own limit is four or more times higher.
+set_max_capacitance 0.27 [current_design]
+set_max_transition 2.25 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+set_max_capacitance 100.0 [current_design]
+set_max_transition 100.0 [current_design]
 set detours [dict create]
-foreach line [split [sta::redirect_string_end] "\n"] {
+foreach line [split $report "\n"] {
     if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    if {[string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
+    if {[regexp {^sg13g2_(IOPad|buf_4|buf_8|buf_16)} [[[$driver getInst] getMaster] getName]]} continue
     if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
     dict set detours [$net getName] $driver
 }
