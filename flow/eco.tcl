@@ -145,12 +145,18 @@ proc route_eco { } {
 }
 route_eco
 
-# Rerouted long nets can break the antenna rules again
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+# Rerouted long nets can break the antenna rules again. Route-6's ECO took
+# its three rounds (76, 9 and 2 diodes) and ended with one net still over
+# the ratio, which only sign-off then reported, so the rounds go on to six
+# and the stage stops on a net that is left over.
+for {set round 1} {$round <= 6 && [check_antennas] > 0} {incr round} {
     repair_antennas -ratio_margin 30
     route_eco
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+if {$antenna_nets > 0} {
+    utl::error FLW 193 "$antenna_nets nets break an antenna rule after the ECO's antenna repair"
+}
 if {![design_is_routed]} {
     utl::error FLW 190 "Nets are left unrouted after the ECO"
 }
