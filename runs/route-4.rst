@@ -40,9 +40,11 @@ on route-3, so the repair now sees what it does.
 Results
 -------
 
-Sign-off ended ``SIGNOFF FAIL``, and only because of the pending list: the
-rows for slack and clocks had nothing left under them, which sign-off
-counts as a failure. Every slack item passes (setup, hold, recovery,
+Sign-off ended ``SIGNOFF FAIL laager (not signed off): 26 passed; failed:
+slack, clocks; open: electrical``, and failed only because of the pending
+list: the rows for slack and clocks had nothing left under them, which
+sign-off counts as a failure. DRC (3 of 3, in 4,531 s), LVS (24 of 24),
+gatesim (24 of 24), equivalence, coverage, mutants, IR and power pass. Every slack item passes (setup, hold, recovery,
 removal, output setup and hold, in both modes at the three corners), and so
 does every clock item, the clock-pin slew included. Electrical stays open:
 
@@ -60,7 +62,8 @@ either side of an SRAM row, such as ``_66099_`` (``sg13g2_nand3_1`` at
 ECO's ``repair_design`` found them in the extraction and left them, since
 it judges a net that it would change on a straight Steiner tree.
 
-The project's clock check on the final database:
+The project's own checks on the final database (``make own-checks``), with
+the clock report's table:
 
 .. code-block:: text
 
@@ -73,6 +76,14 @@ The project's clock check on the final database:
    clock_insertion: PASS 2.580 ns (slow shift, limit 3.5 ns)
    clock_skew: FAIL 0.619 ns over the limit (slow shift, limit 0.6 ns)
    clock_trunk: FAIL 5 trunk nets clock_trunk_0_net runs 74 um on Metal4 away from its ends, with 4 vias there
+   ir_drop_125: PASS 1.269% (VDD 1.269%, VSS 1.269%) within the limit of 2.0% of 1.2 V
+   supply_em: PASS 34.1% of the LEF limit on Metal1 at 915.3 1088.6 um, within the derated 60%
+   tm2_spacing: PASS 5.00 um, closest pair
+   utilization: PASS 52.0%
+   scan_flush: PASS 16 chains, 10940 registers, every chain shifts its length with no unknown bit (6_final.v, 71 s)
+   reset_x: PASS no control output or control register unknown after resets of 60 and 500 ns (12 s)
+
+The floorplan and scan chain rules pass. ``make signoff`` exited with 2.
 
 The SRAM clock pins now lie between 2.059 and 2.413 ns, and ``A_CLK`` and
 ``A_BIST_CLK`` of each SRAM within 0.10 ns of each other. In function mode
