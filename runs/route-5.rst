@@ -30,10 +30,23 @@ rerouting of other nets moved both over by a few percent. The fix
 limits, through design-wide limits set for the search alone, and leave
 nets that an ``sg13g2_buf_4`` or larger already drives.
 
-Not checked here
-----------------
+The rest
+--------
 
-The run's own clock checks repeat route-4's tree and trunk (skew 0.619 ns
-in shift, 74 um of Metal4 on the trunk), since the test clock tap step
-(6111fa7) and the trunk's new guides (a4b6d82) came after 6aa6efd. Both are
-in ``route-6``.
+Sign-off ended ``SIGNOFF FAIL laager (not signed off): 28 passed; failed:
+electrical``. DRC (3 of 3, in 4,469 s), LVS (24 of 24) and gatesim (24 of
+24) pass. The own checks repeat route-4's tree and trunk, since the test
+clock tap step (6111fa7) and the trunk's new guides (a4b6d82) came after
+6aa6efd:
+
+.. code-block:: text
+
+   clock_insertion: PASS 2.588 ns (slow shift, limit 3.5 ns)
+   clock_skew: FAIL 0.625 ns over the limit (slow shift, limit 0.6 ns)
+   clock_trunk: FAIL 5 trunk nets clock_trunk_0_net runs 74 um on Metal4 away from its ends, with 4 vias there
+   ir_drop_125: PASS 1.270% (VDD 1.269%, VSS 1.270%) within the limit of 2.0% of 1.2 V
+   supply_em: PASS 33.9% of the LEF limit on Metal1 at 915.3 1088.6 um, within the derated 60%
+   scan_flush: PASS 16 chains, 10940 registers, every chain shifts its length with no unknown bit (6_final.v, 59 s)
+   reset_x: PASS no control output or control register unknown after resets of 60 and 500 ns (11 s)
+
+Both clock fixes are in ``route-6``.
