@@ -166,3 +166,95 @@ IR drop keeps 0.72 points of margin against 2%, and the worst current
 density is 33.0% of the LEF limit against 60%, on a Metal1 rail. The
 solver's own Metal1 figure, which the check does not judge, would be 46.3%
 of the LEF limit and pass as well.
+
+The grid on the routed chip: route-6
+------------------------------------
+
+``make own-checks`` on ``route-6``'s final database (commit 653408f) gives
+the figures of the hand-off. ``runs/power-grid-ir.png`` is now this run's
+IR-drop map, VDD on the left and VSS on the right, from 0 (blue) to the 24
+mV limit (red).
+
+.. code-block:: text
+
+   Workload: the sustained run's last decode pass, 969,430 to 978,102 ns (8,672 ns)
+   Power at 1.0x: cells 110.67 mW, SRAMs 57.31 mW, core 167.97 mW; pads 40.96 mW, drawn from IOVDD
+   Analysed at 1.25x: 209.97 mW, 175.0 mA into VDD and out of VSS
+   VDD: 15.24 mV, 1.270%, at _41781_/VDD (752.4, 2022.0 um)
+   VSS: 15.24 mV, 1.270%, at FILLER_419_2561/VSS (1595.5, 1958.0 um)
+   rail  layer          worst unit              mA     x um     y um  derated of derated  of LEF  from
+   VDD   Metal1        0.3245 mA/um          0.143   1020.3   1591.4      0.6      54.1%   32.5%  rail
+   VDD   TopMetal2     4.4900 mA/um         17.960   2173.6   2099.9      9.6      46.8%   28.1%  solver
+   VSS   Metal1        0.3371 mA/um          0.148    915.3   1088.6      0.6      56.2%   33.7%  rail
+   VSS   TopMetal2     5.1740 mA/um         51.740    761.5   2324.6      9.6      53.9%   32.3%  solver
+   VSS   TopVia2       2.2404 mA per cut     7.468    764.8   2322.1        6      37.3%   22.4%  solver
+   ir_drop_125: PASS 1.270% (VDD 1.270%, VSS 1.270%) within the limit of 2.0% of 1.2 V
+   supply_em: PASS 33.7% of the LEF limit on Metal1 at 915.3 1088.6 um, within the derated 60%
+
+The ten core supply pads, with the current that the solver puts through
+each pad's strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - pad
+     - edge
+     - x, y (um)
+     - mA
+   * - VDD
+     - ``pad_vdd_east``
+     - east
+     - 2209.2, 2115.0
+     - 13.0
+   * - VDD
+     - ``pad_vdd_north``
+     - north
+     - 1970.0, 2379.2
+     - 63.7
+   * - VDD
+     - ``pad_vdd_south_0``
+     - south
+     - 1074.0, 300.8
+     - 79.3
+   * - VDD
+     - ``pad_vdd_south_1``
+     - south
+     - 2006.0, 300.8
+     - 69.6
+   * - VDD
+     - ``pad_vdd_west``
+     - west
+     - 300.8, 1353.0
+     - 55.7
+   * - VSS
+     - ``pad_vss_east``
+     - east
+     - 2200.0, 986.2
+     - 51.5
+   * - VSS
+     - ``pad_vss_north``
+     - north
+     - 765.3, 2370.0
+     - 8.3
+   * - VSS
+     - ``pad_vss_south_0``
+     - south
+     - 1155.3, 310.0
+     - 1.4
+   * - VSS
+     - ``pad_vss_south_1``
+     - south
+     - 2115.3, 310.0
+     - 2.7
+   * - VSS
+     - ``pad_vss_west``
+     - west
+     - 310.0, 750.4
+     - 45.9
+
+The pad currents are sums over the solver's resistors that cross each
+strap, and they do not add up to the rail's 175 mA (281 mA on VDD, 110 mA
+on VSS), so they show how the pads share the load and are not judged. IR
+drop keeps 0.73 points of margin against 2%, and the worst current density
+is 33.7% of the LEF limit against 60%.
