@@ -178,3 +178,33 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - 0 on the trunk nets
      -
      - ``trunk-1.rst``
+   * - ``route-4``
+     - 3490510
+     - ``make signoff`` in a clean clone: SRAM clock leaves at their pins, ``rst_n`` chains in function mode, the ECO on estimated new nets
+     - met (sign-off)
+     - 0.00 (sign-off)
+     - met (sign-off)
+     - 0 at 17.4%
+     - 0 (router); deck clean
+     - SIGNOFF FAIL on stale pending rows; 8 slew and 5 capacitance pins open
+     - ``route-4.rst``
+   * - ``route-5``
+     - 6aa6efd
+     - the ECO again on route-4's routed database, with buffers on the detours, then finish and ``make signoff``
+     - met (sign-off)
+     - 0.00 (sign-off)
+     - met (sign-off)
+     - 0 at 17.4%
+     - 0 (router); deck clean
+     - 28 checks passed; 2 capacitance pins open
+     - ``route-5.rst``
+   * - ``route-6``
+     - 653408f
+     - ``make signoff`` from global routing: the trunk's new guides, detour search at 90% of the limits, test clock taps
+     - +0.128 (sign-off)
+     - 0.00 (sign-off)
+     - +0.046 fast (sign-off)
+     - 0 at 17.4%
+     - 0 (router); one antenna net
+     - 65,426 cells, 1.227 mm2, 168.0 mW; every slack, clock and electrical item and every own check passes
+     - ``route-6.rst``
