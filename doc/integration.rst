@@ -423,9 +423,7 @@ Not signed off
 
 The chip is not signed off yet. The project README (sections Status and What
 is open) holds the open items with their current figures and the run that
-made each. Some of them are at the pins: in run ``route-3`` the recovery of
-``rst_n`` into the pixel side's core-reset synchronizer misses by 0.81 ns at
-slow, and the hold of ``res_valid`` at fast by 13 ps, so the port timing
-above is the specification's and not yet met in every case. Until the
-recovery is met, ``rst_n`` should be released at least 1 ns earlier in the
-``core_clk`` cycle than the 3.5 ns input delay allows.
+made each. In run ``route-6`` every port budget, setup, hold, recovery and
+removal check is met at every corner, so the port timing above holds as
+specified. The open item there is one net over the antenna ratio inside the
+core, which does not change the chip's behaviour at its pins.
