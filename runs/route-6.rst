@@ -36,8 +36,8 @@ not treat as an error.
 Results
 -------
 
-Sign-off on the final database, ``signoff run --record`` over every check
-but DRC, LVS and the simulations, which were left to the release run:
+Sign-off on the final database, first ``signoff run --record`` over every
+check but DRC, LVS and the simulations, to write ``runs/signoff.csv``:
 
 .. code-block:: text
 
@@ -51,6 +51,25 @@ but DRC, LVS and the simulations, which were left to the release run:
 
 The recorded figures (``runs/signoff.csv``) are setup +0.128 ns, hold
 +0.046 ns, 1,227,480 um2 of cells, 168.0 mW and 3.79 m of wire.
+
+Then the release run, ``make signoff SIGNOFF_ARGS=--release`` in the same
+clone at commit e762941, whose changes since 653408f are documents, the
+pending list and that record. A first attempt with ``--record --release``
+stopped at once (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``). The release run:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 100 s
+   PASS  gatesim      24 of 24 items passed, 1007 s
+   PASS  mutants      2 of 2 items passed, 1178 s
+   PASS  drc          3 of 3 items passed, 1426 s
+   PASS  lvs          24 of 24 items passed, 1628 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL laager (not signed off): 29 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults
+
+Every check but the antenna check passes, the 967 pad-edge markers inside
+the I/O cells aside, as in every run.
 
 The project's own checks on the final database:
 
