@@ -82,6 +82,11 @@ The project's own checks on the final database:
    supply_em: PASS 33.7% of the LEF limit on Metal1 at 915.3 1088.6 um, within the derated 60%
    tm2_spacing: PASS 5.00 um, closest pair
    utilization: PASS 52.0%
+   scan_flush: PASS 16 chains, 10940 registers, every chain shifts its length with no unknown bit (6_final.v, 81 s)
+   reset_x: PASS no control output or control register unknown after resets of 60 and 500 ns (13 s)
+
+The floorplan and scan chain rules pass. ``make signoff`` exited with 2, on
+the antenna check alone.
 
 Clock report
 ------------
