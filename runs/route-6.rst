@@ -68,8 +68,11 @@ record; write it in a run of your own``). The release run:
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF FAIL laager (not signed off): 29 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults
 
-Every check but the antenna check passes, the 967 pad-edge markers inside
-the I/O cells aside, as in every run.
+Every check but the antenna check passes. The DRC of a release leaves out
+the kit's extra rules (``note: the kit's extra rules were not run: this is
+a release of over 10,000 cells``), which is why it took 24 minutes against
+75 in route-4 and route-5; the 967 pad-edge markers inside the I/O cells
+are not counted, as in every run.
 
 The project's own checks on the final database:
 
