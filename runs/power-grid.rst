@@ -167,12 +167,12 @@ density is 33.0% of the LEF limit against 60%, on a Metal1 rail. The
 solver's own Metal1 figure, which the check does not judge, would be 46.3%
 of the LEF limit and pass as well.
 
-The grid on the routed chip: route-6
-------------------------------------
+The grid on the routed chip: route-7, release 1.0
+-------------------------------------------------
 
-``make own-checks`` on ``route-6``'s final database (commit 653408f) gives
-the figures of the hand-off. ``runs/power-grid-ir.png`` is now this run's
-IR-drop map, VDD on the left and VSS on the right, from 0 (blue) to the 24
+``make own-checks`` on ``route-7``'s final database, the release (commit
+46db110), gives the figures of the hand-off. ``runs/power-grid-ir.png`` is
+now this run's IR-drop map, VDD on the left and VSS on the right, from 0 (blue) to the 24
 mV limit (red).
 
 .. code-block:: text
@@ -185,11 +185,11 @@ mV limit (red).
    rail  layer          worst unit              mA     x um     y um  derated of derated  of LEF  from
    VDD   Metal1        0.3245 mA/um          0.143   1020.3   1591.4      0.6      54.1%   32.5%  rail
    VDD   TopMetal2     4.4900 mA/um         17.960   2173.6   2099.9      9.6      46.8%   28.1%  solver
-   VSS   Metal1        0.3371 mA/um          0.148    915.3   1088.6      0.6      56.2%   33.7%  rail
+   VSS   Metal1        0.3346 mA/um          0.147    915.3   1088.6      0.6      55.8%   33.5%  rail
    VSS   TopMetal2     5.1740 mA/um         51.740    761.5   2324.6      9.6      53.9%   32.3%  solver
    VSS   TopVia2       2.2404 mA per cut     7.468    764.8   2322.1        6      37.3%   22.4%  solver
    ir_drop_125: PASS 1.270% (VDD 1.270%, VSS 1.270%) within the limit of 2.0% of 1.2 V
-   supply_em: PASS 33.7% of the LEF limit on Metal1 at 915.3 1088.6 um, within the derated 60%
+   supply_em: PASS 33.5% of the LEF limit on Metal1 at 915.3 1088.6 um, within the derated 60%
 
 The ten core supply pads, with the current that the solver puts through
 each pad's strap:
@@ -257,4 +257,5 @@ The pad currents are sums over the solver's resistors that cross each
 strap, and they do not add up to the rail's 175 mA (281 mA on VDD, 110 mA
 on VSS), so they show how the pads share the load and are not judged. IR
 drop keeps 0.73 points of margin against 2%, and the worst current density
-is 33.7% of the LEF limit against 60%.
+is 33.5% of the LEF limit against 60%. Route-6's database, which differs in
+four antenna diodes, gave the same figures but 33.7% on that rail.

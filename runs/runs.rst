@@ -208,3 +208,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - 0 (router); one antenna net
      - 65,426 cells, 1.227 mm2, 168.0 mW; every slack, clock and electrical item and every own check passes
      - ``route-6.rst``
+   * - ``route-7``
+     - 62e9e55, 46db110
+     - release 1.0: the ECO again with its antenna rounds run out, finish, ``make signoff SIGNOFF_ARGS=--release``
+     - +0.128 (sign-off)
+     - 0.00 (sign-off)
+     - +0.046 fast (sign-off)
+     - 0 at 17.4%
+     - 0 (router); deck clean, the kit's extra rules not run in a release
+     - 65,430 cells, 1.227 mm2, 168.0 mW; SIGNOFF PASS, 30 checks, and every own check
+     - ``route-7.rst``
