@@ -418,12 +418,11 @@ goes as follows.
 Writing 0x0004 (``BIST_ABORT``) to ``CONTROL`` ends a run early. Memory BIST
 also runs on the final netlist in the gate-level simulation of sign-off.
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-The chip is not signed off yet. The project README (sections Status and What
-is open) holds the open items with their current figures and the run that
-made each. In run ``route-6`` every port budget, setup, hold, recovery and
-removal check is met at every corner, so the port timing above holds as
-specified. The open item there is one net over the antenna ratio inside the
-core, which does not change the chip's behaviour at its pins.
+The chip is signed off: release 1.0 (run ``route-7``) passes sign-off with
+the release bars and every one of the project's own checks, and every port
+budget, setup, hold, recovery and removal check is met at every corner, so
+the port timing above holds as specified. The project README lists what was
+left out of that run and the aims that are not met.
