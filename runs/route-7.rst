@@ -7,7 +7,10 @@ folder held a copy of route-6's; after the finish stage the clone moved to
 commit 46db110, whose changes are documents and ``runs/signoff.csv``
 (route-6's figures, which the release run compares with). Synthesis to
 detailed routing had the same recorded inputs as in route-6 and did not run
-again. The ECO ran again, since its antenna repair changed (62e9e55), and
+again; route-6 had in turn taken synthesis to the tree stage over from
+route-4, which began from an empty build folder, so every stage's recorded
+inputs in the release are the files of 46db110. The tree is route-4's, and
+its latency table is in ``route-6.rst``. The ECO ran again, since its antenna repair changed (62e9e55), and
 then the finish stage and sign-off.
 
 The ECO repeated route-6's to the diode (one clock leaf and one test clock
