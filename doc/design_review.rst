@@ -177,6 +177,79 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
        their 7.22 ns transition at slow.
      - ``tests/sso/run.sh`` (ngspice, three corners, fails on a quiet-input
        glitch over 10% of VDD or an extra ``res_clk`` edge)
+   * - R18, two parameter writes and a start (release 1.1)
+     - ``FUSION`` = 1, then ``AGREE_TOLERANCE`` = 200 one idle bit later,
+       then a sequence start 20 ns after the second frame. The start is
+       taken in the core about 60 ns later, before the second write arrives
+       there (about 120 ns), so the window runs with ``REJECT`` = 1 and the
+       old tolerance of 64. The first draft of the 1.1 section promised both
+       new values for the next window.
+     - medium
+     - The specification promises both new values only to a start 1 us or
+       more after the later write's frame; an earlier start may use one new
+       and one old value.
+     - Specification text. The bench writes parameters well before the next
+       start (``+test=params``); the race itself is not simulated.
+   * - R19, start and ``FUSION`` write at the same time (release 1.1)
+     - The first draft gave the outcome of a write that "reaches the core in
+       the cycle of an accepted start", which no pin shows and which reads
+       two ways.
+     - medium
+     - Stated at the pins: a start within 1 us of the end of the write's
+       frame uses either value, the same for the whole window and every
+       lane; from 1 us on, the new value. The review also asks that 1.0's
+       75 ns figure for ``RESTART`` and a start be checked against late
+       synchronizer resolution; that was not done.
+     - Specification text; ``+test=params`` checks a write during a window
+       against the next window
+   * - R20, ``RESTART`` while a ``FUSION`` write crosses (release 1.1)
+     - ``RESTART`` is itself a ring write. With ``core_clk`` running the
+       crossing ends long before the next frame; with it stopped the
+       ``CONTROL`` write is refused with ``RING_OVERRUN`` and no restart
+       happens. The draft said that the write completes and the restart
+       acts.
+     - medium
+     - Two rows: a ``CONTROL`` write during the crossing is not done and
+       sets ``RING_OVERRUN``; a ``RESTART`` after a ``FUSION`` write keeps
+       ``REJECT`` on both sides.
+     - ``+test=ring`` (a write while the one before crosses)
+   * - R21, one-lane ``CONFIG`` value (release 1.1)
+     - The draft gave 0x0102 for the one-lane build; one lane and 16
+       entries is 0x0101, as in 1.0.
+     - low
+     - Corrected to 0x0101.
+     - Specification text
+   * - R22, scan domain of the new ring-side register (release 1.1)
+     - The draft stitched each new register into the nearest chain. The
+       ring-side ``REJECT`` sits among core registers, so it could have
+       entered a ``core_clk`` run with no lockup latch on either side.
+     - medium
+     - Each new register follows a register of its own clock and reset
+       domain whose successor in the chain is a register of the same run.
+     - The ECO stage (``eco/eco1.tcl`` stops otherwise), the scan flush and
+       the floorplan's chain rules on the ECO's database
+   * - R23, number of new registers (release 1.1)
+     - The draft named five registers, one per lane; the one-lane build has
+       one lane copy. Synthesis keeps one lane copy for both lanes in the
+       two-lane build too.
+     - low
+     - Four registers in either build.
+     - ``equiv`` on the ECO's netlist against the resynthesized RTL
+   * - R24, writes to read-only addresses (release 1.1)
+     - With ``CONFIG`` (0x05) between writable addresses, a range test for
+       "writable" would let a ``CONFIG`` write cross and set
+       ``RING_OVERRUN``. The draft did not say that it must not.
+     - low
+     - Only ``CONTROL``, ``MIN_MODULATION``, ``AGREE_TOLERANCE``,
+       ``SAT_LEVEL`` and ``FUSION`` writes cross; others never set
+       ``RING_OVERRUN``.
+     - ``+test=ring``
+   * - R25, reference model (release 1.1)
+     - The bit-exact model had no ``REJECT``, so it contradicted the 1.1
+       fusion table for disagreeing pixels.
+     - low
+     - The 1.1 model takes ``REJECT``.
+     - ``tests/test_model.py`` in the patched copy
 
 The runs named ``+test=NAME`` belong to the top-level testbench
 (``tb/laager_tb.sv``). The README keeps the status of each run.

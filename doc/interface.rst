@@ -747,3 +747,158 @@ Where requests meet
      - the frame is not taken, and what was sent on lacks its stop bit
    * - ring read of a register while the core updates it
      - returns the value before or after the update
+
+Release 1.1: fusion with rejection
+----------------------------------
+
+Release 1.1 is release 1.0 with the change below, made as a functional ECO
+on release 1.0's routed layout (the Laager-SLD implementation plan, section
+*Release 1.1 ECO*). Everything above describes release 1.0 and holds for 1.1
+except where this section says otherwise. Software tells the two apart by
+``CHIP_ID``.
+
+At specular solder joints a reflection can give one projector a wrong phase
+with a high modulation. For inspection a wrong height is worse than a
+missing one, so 1.1 can reject a pixel whose two valid projectors disagree.
+
+Register changes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``CHIP_ID``
+     - 15:0
+     - read
+     - 0x51D1 (0x51D0 in 1.0)
+     - fixed identifier
+   * - 0x06
+     - ``FUSION``
+     - 0
+     - read, write
+     - 0
+     - ``REJECT``: with 1, a pixel whose projectors are both valid and
+       further apart than ``AGREE_TOLERANCE`` gives result 0 with source 0
+
+``FUSION`` bits 15:1 read as 0 and are ignored when written. ``CONFIG`` is
+unchanged (0x0A02, 0x0101 in the one-lane build). In 1.1 the addresses not
+in the map are 0x07 and 0x10 to 0x7F.
+
+A write to ``FUSION`` is a ring write like one to ``AGREE_TOLERANCE``. It is
+refused while the write before it is still crossing into the core, and then
+sets ``ERRORS.RING_OVERRUN``. It carries no ``CONTROL`` command. A read
+returns the ring-side value, which is the value written even before it has
+reached the core. Only writes to ``CONTROL``, ``MIN_MODULATION``,
+``AGREE_TOLERANCE``, ``SAT_LEVEL`` and ``FUSION`` cross into the core. A
+write to a read-only address (``CHIP_ID``, ``CONFIG``, the status registers)
+or to one that is not in the map does nothing, never crosses and never sets
+``RING_OVERRUN``, in 1.1 as in 1.0.
+
+Fusion in 1.1
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - A valid
+     - B valid
+     - ``REJECT``
+     - result
+     - source
+   * - yes
+     - yes, ``|pA - pB| <= AGREE_TOLERANCE``
+     - 0 or 1
+     - ``(pA + pB) div 2``
+     - 3
+   * - yes
+     - yes, further apart
+     - 0
+     - the one with the larger modulation, A on a tie
+     - 1 or 2
+   * - yes
+     - yes, further apart
+     - 1
+     - 0
+     - 0
+   * - yes
+     - no
+     - 0 or 1
+     - ``pA``
+     - 1
+   * - no
+     - yes
+     - 0 or 1
+     - ``pB``
+     - 2
+   * - no
+     - no
+     - 0 or 1
+     - 0
+     - 0
+
+With ``REJECT`` at 0, 1.1 gives 1.0's results bit for bit. The agreeing case
+includes a difference of exactly ``AGREE_TOLERANCE``. A rejected pixel is
+indistinguishable from one with neither projector valid.
+
+``REJECT`` is a decode parameter like ``AGREE_TOLERANCE``. It crosses into
+the core with the same request and acknowledge handshake, within 1 us of the
+end of its ring frame, and applies from the next accepted start on. A window
+is decoded with the ``REJECT`` and ``AGREE_TOLERANCE`` that the core held at
+the accepted start of its sequence, so a window never mixes the two rules.
+Both pixels of a pair and every decode lane use the same value. The
+1.1 reference model takes ``REJECT`` and gives this table bit for bit.
+
+Where requests meet in 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core takes a write and a sequence start on different clocks, so the
+outcome of a race is stated at the pins, from the end of the write's ring
+frame (the ``ring_clk`` edge that samples its stop bit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``FUSION`` write during a sequence or a decode pass
+     - the window in progress and any window still being decoded keep their
+       value; the write applies from the next accepted start
+   * - sequence start within 1 us of the end of a ``FUSION`` write's frame
+     - the window uses either the value before the write or the new one,
+       the same for the whole window and every lane; a start 1 us or more
+       after the frame uses the new value
+   * - ``FUSION`` and ``AGREE_TOLERANCE`` written one after the other
+     - a start 1 us or more after the later write's frame uses both new
+       values; an earlier start may use one new and one old value
+   * - ``FUSION`` write while the write before it is still crossing
+     - not done, ``ERRORS.RING_OVERRUN``
+   * - ``CONTROL`` write while a ``FUSION`` write is still crossing (only
+       with ``core_clk`` stopped)
+     - not done, ``ERRORS.RING_OVERRUN``, so no command acts
+   * - ``RESTART`` after a ``FUSION`` write
+     - ``REJECT`` is kept on both sides; windows that the restart cuts or
+       that are still owed are sent with source 0, and the next accepted
+       start uses the written value
+   * - ``rst_n`` while a ``FUSION`` write is crossing
+     - both sides return to 0, so ``REJECT`` is 0 on the ring side and in the
+       core
+
+Test mode in 1.1
+~~~~~~~~~~~~~~~~
+
+The registers that 1.1 adds are ``REJECT`` on the ring side, its core
+copy, the sequencer's copy taken at an accepted start, and the decode
+lanes' copy taken at the start of a pass. The lanes load their parameter
+copies together, so synthesis keeps one copy for both lanes, as it does
+for ``AGREE_TOLERANCE``, which makes four registers in either build. They
+are scan flip-flops with the reset of their domain. Each joins a run of registers of its own clock domain in a
+nearby scan chain, so no chain gains a change of domain or a lockup latch.
+Chain 0 grows to 684 registers and chain 3 to 687, so a load of the
+longest chain takes 687 shift cycles, and the scan flush covers them.
