@@ -780,3 +780,50 @@ script passes, its key stands in ``signoff/pending`` with its figure.
      - no control output unknown after reset, four-state simulation
    * - ``floorplan_rules``
      - pad sides and counts, macro orientation, halos and routing layers
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``FUSION.REJECT`` and ``CHIP_ID`` 0x51D1 (the Laager-SLD
+interface, section *Release 1.1: fusion with rejection*) as a functional ECO
+on release 1.0's final routed database. Release 1.0's RTL, bench, vectors
+and scripts stay as they are, so ``make`` still rebuilds 1.0 exactly. The
+change lives in ``eco/``:
+
+- ``eco1.patch`` changes the RTL, the reference model, its vectors and the
+  testbench. ``make eco1-src`` applies it to a copy of the checkout in
+  ``build/eco1/src``, where the 1.1 bench, coverage and mutants run and
+  from where 1.1 is signed off (``signoff/laager_eco1.toml``).
+- The patched RTL is synthesized with 1.0's settings into
+  ``build/eco1/synth``. It is the reference for ``equiv`` and the source of
+  the cone counts below. Nothing of it is placed.
+- ``eco1.tcl`` is the ECO stage. It starts from 1.0's ``6_final.odb`` with
+  sign-off's extraction of it, and changes only what the patch changes.
+
+We patch by name rather than copy cones. A changed register keeps its old
+next-state logic, and a few gates combine the old next state with register
+outputs into the new one. With ``REJECT`` the lane's result register takes
+``D & ~kill``, where ``kill`` is ``REJECT & valid_a & valid_b`` and the old
+next state's source bits not both 1 (the pixel did not average). The ring
+side's ``write_request``, ``command`` and ``ring_overrun`` take the
+accepted and refused ``FUSION`` writes, and bit 0 of the read shift register
+takes ``CHIP_ID`` bit 0 and ``REJECT``. The four new registers load through
+a mux that shares the select of ``AGREE_TOLERANCE`` bit 0 of the same copy.
+That costs 73 cells where copying the changed registers' fan-in cones
+would bring in about 1,700. ``scripts/eco_cones.py`` counts the cones in
+both synthesized netlists, and ``eco/eco1_registers.txt`` lists the
+registers that it compares.
+
+Each new register takes clock, reset and scan enable from a register of its
+own domain that has room on those nets under the fanout limit of 8, and
+follows that register in its scan chain, ahead of a register of the same
+run, so no chain gains a domain change or a lockup latch. New cells start at
+the middle of what they connect to, every start cell is locked during
+detailed placement, and only the nets whose pins changed are routed again.
+The stage then repairs antennas, puts the fillers back and writes the scan
+chain reports with the new registers for the scan flush.
+
+``[frozen]`` in ``signoff/laager_eco1.toml`` holds ports, pins, pin order,
+outline, placement and the clock tree to the start. Its goals bound the
+cells added, removed and resized by the cone counts, and setup and hold at
+every corner and mode to 2% of the period below release 1.0's figures.
