@@ -395,6 +395,11 @@ ones, and every chain starts with ``pix_clk`` registers. One load of the
 longest chain takes 684 shift cycles, 27.4 us at 25 MHz. A flush through every
 chain is simulated on the final netlist by ``make scan-flush``.
 
+Release 1.1 adds four registers to the chains without a lockup latch: the
+ring-side ``FUSION.REJECT`` to chain 0, which then holds 684 registers, and
+its three core copies to chain 3, which holds 687. That is 10,944 registers,
+and one load of the longest chain takes 687 shift cycles, 27.5 us at 25 MHz.
+
 Memory BIST
 -----------
 
@@ -417,6 +422,20 @@ goes as follows.
 
 Writing 0x0004 (``BIST_ABORT``) to ``CONTROL`` ends a run early. Memory BIST
 also runs on the final netlist in the gate-level simulation of sign-off.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the ``FUSION`` register at 0x06 (the
+Laager-SLD interface, section *Release 1.1: fusion with rejection*).
+Software tells the two apart by ``CHIP_ID``: 0x51D0 for 1.0 and 0x51D1 for
+1.1. ``FUSION`` resets to 0, and with ``REJECT`` at 0 a 1.1 chip decodes
+exactly as 1.0, so software written for 1.0 runs unchanged. To reject
+pixels whose projectors disagree, write 0x0001 to ``FUSION`` at least 1 us
+before the sequence start from which it should apply, as for the other
+decode parameters. A rejected pixel arrives with source 0 and phase 0, like
+one with neither projector valid. Pins, pads, port timing, power and the
+board connections are the same in both releases.
 
 Sign-off status
 ---------------

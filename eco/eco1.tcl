@@ -112,9 +112,11 @@ proc net { name } {
 
 # The D pin of a register moves to a new net, and the old next state is
 # returned for the patch gate to take
+set released_nets {}
 proc next_state { name } {
     set inst [register $name]
     set old [pin_net $inst D]
+    lappend ::released_nets $old
     set new [net "eco1.$name.next"]
     set iterm [$inst findITerm D]
     $iterm disconnect
@@ -318,6 +320,37 @@ foreach lane {0 1} {
 }
 
 puts "ECO1: [llength $new_cells] cells added"
+
+# Logic that drives nothing once its register has left it goes, back to
+# the registers. Here every old next state still feeds its patch gate.
+proc sinks { net } {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+set swept 0
+set pending $released_nets
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[sinks $net] > 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr swept
+}
+puts "ECO1: $swept cells swept"
 
 # New cells start at the middle of what they connect to
 foreach inst $new_cells {
