@@ -780,6 +780,9 @@ script passes, its key stands in ``signoff/pending`` with its figure.
      - no control output unknown after reset, four-state simulation
    * - ``floorplan_rules``
      - pad sides and counts, macro orientation, halos and routing layers
+   * - ``signal_layers``
+     - routed layers of the final database: signals on Metal1 to Metal5, the
+       trunk's nets up to TopMetal1
 
 Release 1.1 ECO
 ---------------
@@ -813,6 +816,14 @@ That costs 73 cells where copying the changed registers' fan-in cones
 would bring in about 1,700. ``scripts/eco_cones.py`` counts the cones in
 both synthesized netlists, and ``eco/eco1_registers.txt`` lists the
 registers that it compares.
+
+The stage also moves signal nets off TopMetal1. Release 1.0's router laid
+``u_core.bank_address[5]`` on TopMetal1 for 580 um, in the corridor left open
+for the clock trunk, against the rule that keeps signals on Metal1 to
+Metal5. The ECO closes TopMetal1 over the core but for the trunk's own
+columns, lets the global router use only Metal2 to Metal5, and routes such
+nets again. The project's ``signal_layers`` check finds the net in release
+1.0, which stays as it was, and none in 1.1.
 
 Each new register takes clock, reset and scan enable from a register of its
 own domain that has room on those nets under the fanout limit of 8, and

@@ -13,16 +13,26 @@ OWN_CHECKS_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 # The specification fixes the outline from the placed cell area
 OWN_CHECKS_PLACED_ODB ?= $(OWN_CHECKS_RESULTS)/3_place.odb
 
-OWN_CHECKS = check-clock check-power-grid check-tm2-spacing check-utilization
+OWN_CHECKS = check-clock check-power-grid check-tm2-spacing check-utilization check-signal-layers
+
+# Rows own:NAME:KEY in signoff/pending leave a failing key of this
+# configuration open
+OWN_CHECKS_NAME ?= laager
 
 .PHONY: own-checks own-checks-bad own-checks-activity $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) $$check || status=1; \
+	    $(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) $$check && continue; \
+	    keys=$$(sed -n 's/^\([a-z_0-9]*\): FAIL.*/\1/p' $(OWN_CHECKS_WORK)/$$check.log); \
+	    [ -n "$$keys" ] || status=1; \
+	    for key in $$keys; do \
+	        grep -q "^own:$(OWN_CHECKS_NAME):$$key\b" signoff/pending 2>/dev/null || status=1; \
+	    done; \
 	done; \
 	grep -h '^[a-z_0-9]*: \(PASS\|FAIL\)' $(foreach check,$(OWN_CHECKS),$(OWN_CHECKS_WORK)/$(check).log); \
+	grep -h "^own:$(OWN_CHECKS_NAME):" signoff/pending 2>/dev/null | sed 's/^/open, in signoff\/pending: /'; \
 	exit $$status
 
 # Corner and mode sessions that the clock check runs at once
@@ -45,6 +55,11 @@ check-tm2-spacing:
 check-utilization:
 	@mkdir -p $(OWN_CHECKS_WORK)
 	set -o pipefail; $(OWN_CHECKS_OPENROAD) -python scripts/check_utilization.py $(OWN_CHECKS_PLACED_ODB) \
+	    | tee $(OWN_CHECKS_WORK)/$@.log
+
+check-signal-layers:
+	@mkdir -p $(OWN_CHECKS_WORK)
+	set -o pipefail; $(OWN_CHECKS_OPENROAD) -python scripts/check_signal_layers.py $(OWN_CHECKS_ODB) \
 	    | tee $(OWN_CHECKS_WORK)/$@.log
 
 # Activity of the testbench's decode pass: the sustained run gives the window
@@ -121,3 +136,9 @@ check-utilization-bad:
 	LAAGER_DB=$(OWN_CHECKS_PLACED_ODB) LAAGER_BAD_DB=$(OWN_CHECKS_BAD)/utilization.odb \
 	    $(OWN_CHECKS_OPENROAD) tests/cases/own_checks/utilization_damage.tcl
 	$(OWN_CHECKS_OPENROAD) -python scripts/check_utilization.py $(OWN_CHECKS_BAD)/utilization.odb
+
+check-signal-layers-bad:
+	@mkdir -p $(OWN_CHECKS_BAD)
+	LAAGER_DB=$(OWN_CHECKS_ODB) LAAGER_BAD_DB=$(OWN_CHECKS_BAD)/signal_layers.odb \
+	    $(OWN_CHECKS_OPENROAD) tests/cases/own_checks/signal_on_top_metal.tcl
+	$(OWN_CHECKS_OPENROAD) -python scripts/check_signal_layers.py $(OWN_CHECKS_BAD)/signal_layers.odb

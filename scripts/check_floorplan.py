@@ -1,6 +1,9 @@
 """Holds a placed database and the flow settings to the floorplan and scan chain rules.
 
-    openroad -python -exit scripts/check_floorplan.py DATABASE.odb flow/config.mk
+    openroad -python -exit scripts/check_floorplan.py DATABASE.odb flow/config.mk [--placed PLACED.odb]
+
+With --placed, DATABASE is routed: utilization is read on PLACED, which
+sized the outline, and the clock trunk's nets may use TopMetal1.
 """
 
 import re
@@ -51,8 +54,13 @@ def read_settings(path):
 
 
 arguments = [argument for argument in sys.argv[1:] if argument != "--"]
+placed_path = None
+if "--placed" in arguments:
+    index = arguments.index("--placed")
+    placed_path = arguments[index + 1]
+    del arguments[index:index + 2]
 if len(arguments) != 2:
-    sys.exit("usage: check_floorplan.py DATABASE.odb CONFIG.mk")
+    sys.exit("usage: check_floorplan.py DATABASE.odb CONFIG.mk [--placed PLACED.odb]")
 database_path, config_path = arguments
 
 settings = read_settings(config_path)
@@ -93,17 +101,36 @@ cells = [inst for inst in instances
          if inst.getMaster().isCore() and not inst.getMaster().isFiller() and inst.isPlaced()]
 
 # Utilization of the area that the SRAMs and their halos leave free
+def utilization_of(placed_block):
+    placed_core = placed_block.getCoreArea()
+    placed_core_box = (placed_core.xMin(), placed_core.yMin(), placed_core.xMax(), placed_core.yMax())
+    placed = list(placed_block.getInsts())
+    macros = [inst for inst in placed if inst.getMaster().getName() == settings.get("SRAM_MACRO")]
+    logic = [inst for inst in placed
+             if inst.getMaster().isCore() and not inst.getMaster().isFiller() and inst.isPlaced()]
+    halo = int(HALO_UM * units)
+    keep_outs = [clip((x0 - halo, y0 - halo, x1 + halo, y1 + halo), placed_core_box)
+                 for x0, y0, x1, y1 in map(box_of, macros)]
+    free = area(placed_core_box) - sum(area(box) for box in keep_outs)
+    cell_area = sum(area(box_of(inst)) for inst in logic)
+    return (cell_area / free if free > 0 else 0.0), free, len(logic), cell_area
+
+
+utilization_block = block
+if placed_path is not None:
+    placed_database = odb.dbDatabase.create()
+    odb.read_db(placed_database, placed_path)
+    utilization_block = placed_database.getChip().getBlock()
+utilization, free, cell_count, cell_area = utilization_of(utilization_block)
+report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+       f"{100 * utilization:.1f}% of {square_microns(free):.0f} um2 free, {cell_count} cells of "
+       f"{square_microns(cell_area):.0f} um2, target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}%"
+       + (f", read on {placed_path}" if placed_path else ""))
+
+# Halos kept clear
 halo = int(HALO_UM * units)
 keep_outs = [clip((x0 - halo, y0 - halo, x1 + halo, y1 + halo), core_box)
              for x0, y0, x1, y1 in map(box_of, srams)]
-free = area(core_box) - sum(area(box) for box in keep_outs)
-cell_area = sum(area(box_of(inst)) for inst in cells)
-utilization = cell_area / free if free > 0 else 0.0
-report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-       f"{100 * utilization:.1f}% of {square_microns(free):.0f} um2 free, {len(cells)} cells of "
-       f"{square_microns(cell_area):.0f} um2, target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}%")
-
-# Halos kept clear
 faults = []
 if len(srams) != 8:
     faults.append(f"{len(srams)} SRAMs")
@@ -212,14 +239,18 @@ if settings.get("MAX_ROUTING_LAYER") != SIGNAL_LAYERS[-1]:
     faults.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER', 'unset')}")
 if settings.get("MIN_ROUTING_LAYER") not in SIGNAL_LAYERS:
     faults.append(f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER', 'unset')}")
-if block.getMaxRoutingLayer() > tech.findLayer(SIGNAL_LAYERS[-1]).getRoutingLevel():
+top_routing_layer = "TopMetal1" if placed_path else SIGNAL_LAYERS[-1]
+if block.getMaxRoutingLayer() > tech.findLayer(top_routing_layer).getRoutingLevel():
     faults.append(f"the database routes signals up to routing level {block.getMaxRoutingLayer()}")
 routed = 0
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
     routed += 1
-    above = wire_layers(net.getWire()) - set(SIGNAL_LAYERS)
+    allowed = set(SIGNAL_LAYERS)
+    if placed_path and net.getNonDefaultRule() is not None:
+        allowed.add("TopMetal1")
+    above = wire_layers(net.getWire()) - allowed
     if above:
         faults.append(f"{net.getName()} on {', '.join(sorted(above))}")
 report("routing layers", not faults,
