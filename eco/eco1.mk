@@ -2,7 +2,7 @@
 # patched RTL synthesized with release 1.0's settings, and the ECO stage on
 # release 1.0's final routed database. Release 1.0's own build is untouched.
 
-ECO1_WORK    = build/eco1
+ECO1_WORK    ?= build/eco1
 ECO1_SRC     = $(ECO1_WORK)/src
 ECO1_SYNTH   = $(ECO1_WORK)/synth
 ECO1_LAYOUT  = $(ECO1_WORK)/layout
@@ -97,7 +97,7 @@ eco1-function: eco1-src
 
 # The outline and its 52% come from release 1.0's placement, which the ECO
 # keeps ([frozen] outline), so utilization is read there
-ECO1_CHECKS = OWN_CHECKS_RESULTS=../layout/results/ihp-sg13g2/laager/base \
+ECO1_CHECKS = OWN_CHECKS_NAME=laager_eco1 OWN_CHECKS_RESULTS=../layout/results/ihp-sg13g2/laager/base \
     OWN_CHECKS_PLACED_ODB=../../laager/results/ihp-sg13g2/laager/base/3_place.odb \
     GATE_CHECKS_RESULTS=../layout/results/ihp-sg13g2/laager/base \
     GATE_CHECKS_REPORTS=../layout/reports/ihp-sg13g2/laager/base \
@@ -110,5 +110,6 @@ signoff-eco1: $(ECO1_STAMPS)/finish.done eco1-src
 	$(MAKE) -C $(ECO1_SRC) own-checks $(ECO1_CHECKS) || status=1; \
 	$(MAKE) -C $(ECO1_SRC) gate-checks $(ECO1_CHECKS) || status=1; \
 	(cd $(ECO1_SRC) && openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	    ../layout/results/ihp-sg13g2/laager/base/6_final.odb flow/config.mk) || status=1; \
+	    ../layout/results/ihp-sg13g2/laager/base/6_final.odb flow/config.mk \
+	    --placed ../../laager/results/ihp-sg13g2/laager/base/3_place.odb) || status=1; \
 	exit $$status

@@ -31,6 +31,7 @@ eco_report before
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set tech [$db getTech]
 
 # Cells and connections of the start
 proc placement { inst } {
@@ -403,6 +404,62 @@ foreach corner $::env(CORNERS) {
 eco_report placed
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 
+# Signals stay on Metal1 to Metal5, and TopMetal1 carries the grid and the
+# clock trunk only. TopMetal1 is open along the trunk's corridor, and
+# release 1.0's router laid u_core.bank_address[5] there for 580 um (run
+# eco1-3). While the ECO routes, TopMetal1 is closed over the core but for
+# the trunk's own columns, and such nets are routed again with the rest.
+# Closed after the first detailed routing of the session, the router kept
+# its old view and put the net back (run eco1-4).
+set top_layer [$tech findLayer TopMetal1]
+proc points_on { net layer } {
+    set wire [$net getWire]
+    set points {}
+    if {$wire eq "NULL"} {
+        return $points
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] && [$decoder getLayer] eq $layer} {
+            lappend points [$decoder getPoint]
+        }
+    }
+    return $points
+}
+proc signals_on { layer } {
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [points_on $net $layer]] > 0} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+set stray [signals_on $top_layer]
+puts "ECO1: [llength $stray] signal nets on TopMetal1: [lmap net $stray { $net getName }]"
+set columns {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    foreach point [points_on $net $top_layer] {
+        lappend columns [lindex $point 0]
+    }
+}
+set columns [lsort -integer -unique $columns]
+set margin [expr {6 * [$block getDbUnitsPerMicron]}]
+set core [$block getCoreArea]
+set closed {}
+set left [$core xMin]
+foreach column [concat $columns [expr {[$core xMax] + $margin}]] {
+    set right [expr {min($column - $margin, [$core xMax])}]
+    if {$right > $left} {
+        lappend closed [odb::dbObstruction_create $block $top_layer $left [$core yMin] $right [$core yMax]]
+    }
+    set left [expr {$column + $margin}]
+}
+puts "ECO1: TopMetal1 closed over the core but for [llength $columns] trunk columns"
+
 # Nets whose pins changed are routed again. The clock trunk's double-width
 # nets go too, whole, as in release 1.0's own ECO: the router cuts them open
 # when it mends their neighbours (runs route-2 and eco1-1).
@@ -411,7 +468,7 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     if {[info exists start_pins($name)] && $start_pins($name) eq [connections $net]
-        && [$net getNonDefaultRule] eq "NULL"} continue
+        && [$net getNonDefaultRule] eq "NULL" && $net ni $stray} continue
     lappend changed_nets $name
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -450,6 +507,13 @@ if {$antenna_nets > 0} {
 }
 if {![design_is_routed]} {
     utl::error FLW 214 "Nets are left unrouted after ECO1"
+}
+foreach obstruction $closed {
+    odb::dbObstruction_destroy $obstruction
+}
+set stray [signals_on $top_layer]
+if {[llength $stray] > 0} {
+    utl::error FLW 216 "ECO1: signal nets still on TopMetal1: [lmap net $stray { $net getName }]"
 }
 
 filler_placement $::env(FILL_CELLS)

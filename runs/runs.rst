@@ -218,3 +218,33 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - 0 (router); deck clean, the kit's extra rules not run in a release
      - 65,430 cells, 1.227 mm2, 168.0 mW; SIGNOFF PASS, 30 checks, and every own check
      - ``route-7.rst``
+   * - ``eco1-1``
+     - 0a62ece (uncommitted stage)
+     - ECO 1 on route-7's database: 73 cells by name, 156 nets routed again
+     - +0.126 (sign-off)
+     - 0.00 (sign-off)
+     - +0.046 fast (sign-off)
+     - 0
+     - three trunk nets open, cut by the router
+     - 65,503 cells; equiv and frozen pass
+     - ``eco1-1.rst``
+   * - ``eco1-2``
+     - 0a62ece
+     - ECO 1 with the trunk's nets routed again whole, sign-off without DRC
+     - +0.126 (sign-off)
+     - 0.00 (sign-off)
+     - +0.046 fast (sign-off)
+     - 0
+     - 0 (router), deck not run
+     - 65,503 cells, 1.228 mm2, 168.0 mW; every check run passes
+     - ``eco1-2.rst``
+   * - ``eco1-3``
+     - 8e368dd
+     - ``make signoff SIGNOFF_ARGS=--release``: release 1.0 again, then ECO 1 from an empty ``build/eco1``
+     - +0.126 (sign-off)
+     - 0.00 (sign-off)
+     - +0.046 fast (sign-off)
+     - 0
+     - deck clean (release), router clean
+     - 1.0 SIGNOFF PASS again; 1.1 29 checks pass, the record lacked one row; a signal net found on TopMetal1
+     - ``eco1-3.rst``

@@ -25,6 +25,7 @@ laager_eco1,bench_pass_start_ns,971190
 laager_eco1,bench_result_fifo_peak,138
 laager_eco1,cell_area_um2,1.22849e+06
 laager_eco1,core_area_um2,3.45136e+06
+laager_eco1,decode_lane_cycles,2054
 laager_eco1,die_area_um2,6.7268e+06
 laager_eco1,excepted_endpoints,504
 laager_eco1,exceptions,13
