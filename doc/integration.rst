@@ -443,5 +443,9 @@ Sign-off status
 The chip is signed off: release 1.0 (run ``route-7``) passes sign-off with
 the release bars and every one of the project's own checks, and every port
 budget, setup, hold, recovery and removal check is met at every corner, so
-the port timing above holds as specified. The project README lists what was
+the port timing above holds as specified. Release 1.1 (run ``eco1-4``)
+passes the same way, with slack within 3 ps of 1.0's. One own check added
+after 1.0's release, ``signal_layers``, fails on 1.0, where one signal net
+runs on TopMetal1; that affects no pin, timing or board connection, and
+1.1 has no such net. The project README lists what was
 left out of that run and the aims that are not met.

@@ -219,7 +219,7 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - 65,430 cells, 1.227 mm2, 168.0 mW; SIGNOFF PASS, 30 checks, and every own check
      - ``route-7.rst``
    * - ``eco1-1``
-     - 0a62ece (uncommitted stage)
+     - ahead of 0a62ece, uncommitted stage
      - ECO 1 on route-7's database: 73 cells by name, 156 nets routed again
      - +0.126 (sign-off)
      - 0.00 (sign-off)
@@ -248,3 +248,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - deck clean (release), router clean
      - 1.0 SIGNOFF PASS again; 1.1 29 checks pass, the record lacked one row; a signal net found on TopMetal1
      - ``eco1-3.rst``
+   * - ``eco1-4``
+     - 7277869
+     - release 1.1: ``make signoff SIGNOFF_ARGS=--release``, 1.0 again and ECO 1 with TopMetal1 closed to signals
+     - +0.126 (sign-off)
+     - 0.00 (sign-off)
+     - +0.046 fast (sign-off)
+     - 0
+     - deck clean (release), router clean
+     - 65,503 cells, 1.228 mm2, 168.1 mW; 1.0 SIGNOFF PASS with ``signal_layers`` open; 1.1 SIGNOFF PASS, 30 checks, and every own check
+     - ``eco1-4.rst``
