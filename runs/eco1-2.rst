@@ -96,5 +96,11 @@ placed database from then on (``eco/eco1.mk``).
      - 2.465 ns, 0.506 ns, 121 ps
      - 2.465 ns, 0.506 ns, 121 ps
 
-DRC was not run here. A run of the full deck, the kit's extra rules
-included, was started on this GDS separately.
+DRC was left out of that run. A separate run of the full deck on this GDS,
+the kit's extra rules included (``signoff run --only drc``, not a
+release), passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3216 s
+         note: not counted: 967 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
