@@ -67,8 +67,13 @@ Release 1.1, signed off from the patched copy:
 ``make signoff`` exited with 0. Coverage and mutants at a release count
 the design's bench alone: 99.8% of lines, 99.7% of branches, 28 of 30
 mutants and 18 of 20 in control. The release's DRC leaves out the kit's
-extra rules; a separate run of the full deck on this GDS is recorded in
-``runs/runs.rst``.
+extra rules. A separate run of the full deck on this GDS (``signoff run
+--only drc``, not a release) passed them:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3648 s
+         note: not counted: 967 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
 
 .. list-table:: Release 1.0 (``route-7``) against release 1.1 (``eco1-4``)
    :header-rows: 1
