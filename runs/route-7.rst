@@ -153,3 +153,16 @@ SDC per mode, pad map), listed with their checksums in ``manifest.txt``:
    laager_chip hand-off views, made at commit 46db110
    f726f440f95a573846fe0c3cfee02a0f635a8323d722bd3b7f903ac3272f4e33  build/laager/results/ihp-sg13g2/laager/base/6_final.odb
    fae81d0fdccb6087916ae36cebe49eb859f0b6f51e37315f5113fff54e29e4f8  laager_chip.gds
+
+Full DRC deck, later
+--------------------
+
+The release's DRC leaves out the kit's extra rules. A separate run of the
+full deck, ``signoff run signoff/laager.toml --only drc`` (not a release),
+on this run's GDS (the same file, checked by its MD5 sum, in the build
+folder of ``eco1-4`` at commit 70c7d01) passed them:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3677 s
+         note: not counted: 967 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
