@@ -30,12 +30,11 @@ signoff-function:
 -include flow/own_checks.mk
 -include flow/gate_checks.mk
 -include flow/handoff.mk
--include eco/eco1.mk
 
 # Early sign-off on the placed database: constraints, crossings bounds and taps
 early: $(LAAGER_STAMPS)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(LAAGER_RESULTS)/3_place.odb -j 6 --out build/signoff-early
 
-ci: test-model units signoff-function eco1-function place check-floorplan early reset-x scan-flush
+ci: test-model units signoff-function place check-floorplan early reset-x scan-flush
 
 .PHONY: help cases test-model units bench signoff-function early ci

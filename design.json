@@ -3,6 +3,7 @@
   "files": [
     "rtl/acc_lane.sv",
     "rtl/bank_port.sv",
+    "rtl/chip_id.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/cordic_atan.sv",

@@ -250,6 +250,102 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
      - low
      - The 1.1 model takes ``REJECT``.
      - ``tests/test_model.py`` in the patched copy
+   * - R26, clock of a used spare register (revision 2.0)
+     - The draft tied the spare register's clock low and had a change hook
+       it to the nearest leaf with room. On 1.0's tree, 2,036 of the 2,184
+       core leaves sit behind a clock gate, and at 31 of 36 band and channel
+       grid points the nearest leaf with room is gated, for example a clone
+       of a result buffer entry's gate that opens once in 160 pairs. A
+       sequencer copy of ``REJECT`` hooked there would almost never load.
+       With its clock tied low the spare register is also an unclocked
+       register pin for the timing checks.
+     - high
+     - The spare register is a sink of the core clock tree from the tree
+       stage, on an ungated leaf, with ``RESET_B`` and ``D`` tied low. A
+       change in an ungated core register uses it as it is. A change in a
+       gated branch or another domain moves ``CLK`` to a leaf of that gate or
+       domain with room under the fanout limit.
+     - The ``spare_cells`` check (each spare register on an ungated core
+       leaf), sign-off's ``clocks`` and ``constrained`` checks
+   * - R27, utilization with spares (revision 2.0)
+     - 52.5% of the free area is 1,114,779 um2. 1.0 placed 1,104,019 um2,
+       2.0's RTL synthesizes to about 6,000 um2 more logic without buffers,
+       and 41 spare groups take 7,290 um2, which gives about 52.6%. The
+       utilization rule would round to 53%.
+     - high
+     - The plan gives a budget from 2.0's own placed area. Placement ends
+       with an area recovery on paths with slack, and the strips beside the
+       SRAMs get a group only where a register lies beyond the bands' reach.
+     - ``utilization`` on 2.0's ``3_place.odb``, with the placed area before
+       and after the spares in the flow log
+   * - R28, spare capacity by the register file (revision 2.0)
+     - ECO 1's register-file part needs about 42 two-input gates, four XOR
+       and three muxes. Within 250 um of that cluster there are two groups,
+       with 18 two-input gates, two XOR and two muxes. About five groups, out
+       to about 450 um, carry it.
+     - medium
+     - The worked example gives the count of each type near the register
+       file and the reach that such a change needs. Reach is the rule for a
+       single term, not for a whole function.
+     - Specification text only (plan, *Spare cells*); no trial change was run
+   * - R29, antennas in a metal-only change (revision 2.0)
+     - A spare register's ``CLK`` has a gate area of 0.2418 um2, so at the
+       cumulative ratio of 200 about 242 um of Metal2 wire may join it before
+       a diffusion does. A hookup of up to 250 um, or to a leaf further away,
+       can break the rule, and a diode is a base-layer cell.
+     - medium
+     - A metal-only change mends antennas with jumpers
+       (``repair_antennas -jumper_only``) or by taking the wire up a layer
+       near the gate, never with diodes.
+     - Specification text only; the antenna check of that change's own
+       sign-off
+   * - R30, reset of a used spare register (revision 2.0)
+     - The draft gave the fanout rule for ``CLK`` only. On 1.0's database 98
+       of the 194 drivers of register ``RESET_B`` pins already drive eight,
+       so the nearest reset driver breaks the fanout limit about half the
+       time, and the pixel domain has two resets (``pix_rst_n`` and the
+       receiver's, which ``RESTART`` also asserts).
+     - medium
+     - ``RESET_B`` joins a reset driver of the domain with room under the
+       fanout limit, and the plan names each domain's reset by what it must
+       clear.
+     - Specification text only; the change's sign-off (``electrical``,
+       recovery and removal) and the four-state reset check
+   * - R31, ``dont_touch`` on a used spare (revision 2.0)
+     - OpenROAD stops (ODB-0369, ODB-0370) when a pin of a ``dont_touch``
+       instance is connected or disconnected, and the draft gave no step that
+       clears the flag.
+     - low
+     - The change clears ``dont_touch`` on each spare that it uses and lists
+       those spares under ``[frozen]``'s exceptions.
+     - Specification text only
+   * - R32, ``spare_cells`` against a later change (revision 2.0)
+     - The check wanted each ``CHIP_ID`` tie to drive exactly one input and
+       every spare tied and open, so it would fail on the plan's own 0x51D3
+       example and on any change that uses a spare.
+     - low
+     - The check reads the ``CHIP_ID`` value through the ties against the
+       specified value, with every tie within the fanout limit, and holds
+       only the spares not listed as used to the tie and open rules.
+     - ``spare_cells`` and its bad input
+   * - R33, strips that get a group (revision 2.0)
+     - The plan gave a group to a strip beside the SRAMs where a register
+       lies beyond the bands' reach, and the flow to every strip that holds
+       a register (44 groups on 1.0's placement against 40). The plan also
+       named the spine beside A2 and B2, where 1.0's farthest register is
+       beside A3 and B3.
+     - low
+     - One rule, the plan's, in the flow. The count is a result of the run.
+     - ``spare_cells`` (reach and count)
+   * - R34, one-lane build (revision 2.0)
+     - 2.0 keeps the two-lane outline, in which one-lane logic would fill
+       about 29% of the free area, and the plan gave the write select as
+       10 x 16 only.
+     - low
+     - The one-lane build is an RTL and bench option of 2.0. Its result
+       buffer of 16 entries has one row of 16 columns.
+     - ``make units`` (the core bench with one lane and the result buffer's
+       bench with 16 entries, with the select assertions)
 
 The runs named ``+test=NAME`` belong to the top-level testbench
 (``tb/laager_tb.sv``). The README keeps the status of each run.

@@ -437,6 +437,33 @@ decode parameters. A rejected pixel arrives with source 0 and phase 0, like
 one with neither projector valid. Pins, pads, port timing, power and the
 board connections are the same in both releases.
 
+Revision 2.0
+------------
+
+Revision 2.0 is the chip built again on all layers with release 1.1's
+function (*Laager-SLD interface*, section *Revision 2.0*). For the board
+nothing changes. The die, the 84 pads of the pad map above and their order
+along each edge, the supply pads and their voltages, the output pads, the
+clocks and the port timing are those of 1.0 and 1.1, so a board made for
+either takes 2.0.
+
+Software reads ``CHIP_ID`` 0x51D2 (0x51D0 in 1.0, 0x51D1 in 1.1) and finds
+``FUSION`` at 0x06 as in 1.1. It resets to 0, and with ``REJECT`` at 0 the
+chip decodes exactly as 1.0. Software written for 1.1 runs on 2.0 once it
+accepts 0x51D2. A later metal-only revision of 2.0 can change ``CHIP_ID``
+again, so software should compare all 16 bits with the values that it knows.
+
+Scan test keeps its ports, its 16 chains and their scan inputs and outputs.
+The chains are stitched by placement, so their lengths come from 2.0's own
+run and the tester takes them from that run's ``scan_chains.txt`` report.
+They hold the four ``REJECT`` registers and the registers that 2.0 adds for
+the result buffer's write select. 2.0 also carries spare cells for later
+metal-only changes. Their registers are in no chain, are held in reset with
+their clocks tied low, and are not seen at any pin.
+
+2.0's port timing is the same target as 1.0's and is shown by 2.0's own
+sign-off, whose status the README gives.
+
 Sign-off status
 ---------------
 

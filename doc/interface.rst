@@ -5,7 +5,10 @@ Laager-SLD takes structured-light frames from an image sensor, keeps a 64-bit
 state word for every pixel and projector in SRAM, and after the last frame of a
 sequence sends one unwrapped phase per pixel with the projector that it came
 from. This document gives everything that can be seen at the pins and in the
-registers. How it is built is in the Laager-SLD implementation plan.
+registers. How it is built is in the Laager-SLD implementation plan. It was
+written for release 1.0, and sections *Release 1.1: fusion with rejection* and
+*Revision 2.0* give what changed since. The register map reads for revision
+2.0.
 
 Ports
 -----
@@ -411,7 +414,7 @@ the blocks that it restarts.
      - ``CHIP_ID``
      - 15:0
      - read
-     - 0x51D0
+     - 0x51D2 (0x51D1 in 1.1, 0x51D0 in 1.0)
      - fixed identifier
    * - 0x01
      - ``CONTROL``
@@ -444,6 +447,12 @@ the blocks that it restarts.
      - read
      - 0x0A02
      - build settings, see below
+   * - 0x06
+     - ``FUSION``
+     - 0
+     - read, write
+     - 0
+     - ``REJECT``, see `Release 1.1: fusion with rejection`_ (not in 1.0)
    * - 0x08
      - ``STATUS``
      - 6:0
@@ -498,9 +507,10 @@ the blocks that it restarts.
      - the most result pairs held in the result buffer from the start of the
        last decode pass until its window was complete in the buffer
 
-Addresses 0x06, 0x07 and 0x10 to 0x7F are not in the map. A pass without a
-stall reads 1,027 in ``PASS_CYCLES`` with two decode lanes. ``RESULT_PEAK``
-is updated while a pass runs, so a read during a pass gives the peak so far.
+Addresses 0x07 and 0x10 to 0x7F are not in the map, nor is 0x06 in 1.0. A
+pass without a stall reads 1,027 in ``PASS_CYCLES`` with two decode lanes.
+``RESULT_PEAK`` is updated while a pass runs, so a read during a pass gives
+the peak so far.
 
 ``CONTROL`` bits act once for each write that has them at 1, when the write
 reaches the core. One write can carry several commands (see `Where requests
@@ -753,9 +763,9 @@ Release 1.1: fusion with rejection
 
 Release 1.1 is release 1.0 with the change below, made as a functional ECO
 on release 1.0's routed layout (the Laager-SLD implementation plan, section
-*Release 1.1 ECO*). Everything above describes release 1.0 and holds for 1.1
-except where this section says otherwise. Software tells the two apart by
-``CHIP_ID``.
+*Release 1.1 ECO*). Everything above but the register map describes release
+1.0 and holds for 1.1 except where this section says otherwise. Software
+tells the two apart by ``CHIP_ID``.
 
 At specular solder joints a reflection can give one projector a wrong phase
 with a high modulation. For inspection a wrong height is worse than a
@@ -902,3 +912,56 @@ are scan flip-flops with the reset of their domain. Each joins a run of register
 nearby scan chain, so no chain gains a change of domain or a lockup latch.
 Chain 0 grows to 684 registers and chain 3 to 687, so a load of the
 longest chain takes 687 shift cycles, and the scan flush covers them.
+
+Revision 2.0
+------------
+
+Revision 2.0 is the chip built again on all layers with release 1.1's
+function. At the pins and in the registers it is release 1.1 with a new
+``CHIP_ID``, by which software tells the three apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``CHIP_ID``
+     - ``FUSION`` at 0x06
+     - made as
+   * - 1.0
+     - 0x51D0
+     - not in the map
+     - the first build
+   * - 1.1
+     - 0x51D1
+     - yes
+     - a functional ECO on 1.0's routed layout
+   * - 2.0
+     - 0x51D2
+     - yes
+     - a build on all layers
+
+``FUSION`` behaves exactly as section `Release 1.1: fusion with rejection`_
+gives it: its reset value, the fusion table, when a write applies, its races
+with a sequence start and what a restart or ``rst_n`` does to it. In 2.0 it
+is part of the design's RTL and built on the base layers with the rest. Its
+four registers are scan registers of their domains, stitched into the chains
+like every other register.
+
+Each ``CHIP_ID`` bit comes from its own tie cell, so a later metal-only
+revision of 2.0 can carry a ``CHIP_ID`` of its own. Software should compare
+all 16 bits.
+
+Nothing else changes at the pins or in the registers. The ports, port timing,
+``CONFIG`` (0x0A02, 0x0101 in the one-lane build), the other registers, the
+ring protocol, the resets and memory BIST are as given above.
+
+2.0 selects the result buffer entry that a pair is written into from
+registers that are decoded a cycle ahead, to shorten a timing path (the
+Laager-SLD implementation plan, section *Revision 2.0*). The change can't be
+seen at the pins. The result buffer still holds 160 pairs, as ``CONFIG``
+bits 15:4 report. It takes the pairs and passes them to the port in the order
+that the lanes write them, across its wrap from the last entry to the first,
+and never drops or repeats one. A pair takes the same number of cycles from
+the lane to the port as in 1.x. A decode pass without a stall still reads
+1,027 in ``PASS_CYCLES`` with two decode lanes, ``RESULT_PEAK`` counts as
+before, and the ready latency stays N = 4 pairs.

@@ -10,7 +10,9 @@ a result after the 30th frame. The core clock is 115 MHz (8.695 ns), and the
 chip is IHP SG13G2, one flat level ``laager`` whose top module ``laager_chip``
 holds the pad ring and ``laager_core``. What is seen at the pins and in the
 registers is specified in *Laager-SLD interface*, and this plan does not repeat
-it.
+it. The plan was written for release 1.0. The working tree builds revision 2.0,
+and the sections before *Revision 2.0* hold for it except where that section
+says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -838,3 +840,356 @@ chain reports with the new registers for the scan flush.
 outline, placement and the clock tree to the start. Its goals bound the
 cells added, removed and resized by the cone counts, and setup and hold at
 every corner and mode to 2% of the period below release 1.0's figures.
+
+The files of this section are kept at release 1.1's commit, 7277869. The
+working tree builds revision 2.0, which carries the change in its RTL.
+
+Revision 2.0
+------------
+
+Revision 2.0 is the chip's all-layer revision. It takes release 1.1's function
+into the RTL, gives every ``CHIP_ID`` bit a tie cell of its own, adds spare
+cells for later metal-only changes, takes the worst setup path of 1.x out of
+the result buffer's write select, and changes the flow where 1.x needed its
+last ECO to close. The working tree builds 2.0 only. Releases 1.0 (run
+``route-7``, commit 46db110) and 1.1 (run ``eco1-4``, commit 7277869) are
+signed off and are rebuilt from their own commits, with the commands in the
+README's table of releases.
+
+What stays
+~~~~~~~~~~
+
+The package and everything that the board sees stay as in 1.0. That is the
+die of 2,510 x 2,680 um and the core of 1,779.84 x 1,939.14 um at
+(365.28, 370.44), the 84-pad ring with its pad map and the order of the pads
+along each edge, the ten core and four pad-ring supply pads, the SRAM
+placement in four rows of two, and the timing of every port. The locked
+limits in ``signoff/laager.limits.toml`` and every target of this plan stay as
+well. No limit, uncertainty, derate or port budget is eased.
+
+Function
+~~~~~~~~
+
+2.0 has release 1.1's function, with ``FUSION.REJECT`` at 0x06 (*Laager-SLD
+interface*, section *Release 1.1: fusion with rejection*). ECO 1's patch is
+applied to the RTL, the reference model, the vectors and the testbench, so the
+four ``REJECT`` registers are synthesized, placed and stitched into the chains
+like every other register, and the 73 cells that ECO 1 placed by name are
+gone. ``CHIP_ID`` is 0x51D2 and ``CONFIG`` is unchanged.
+
+CHIP_ID
+~~~~~~~
+
+Each of the 16 ``CHIP_ID`` bits is driven by its own kit tie cell,
+``sg13g2_tiehi`` for a 1 and ``sg13g2_tielo`` for a 0, in module ``chip_id``
+(instance ``u_chip_id`` in the register file ``regs``). For 0x51D2 these are
+seven ``sg13g2_tiehi`` cells (bits 1, 4, 6, 7, 8, 12 and 14) and nine
+``sg13g2_tielo`` cells. They carry ``(* keep *)`` through synthesis, so the
+value is not folded into the read mux. The flow marks them ``dont_touch``
+ahead of the floorplan's tie repair, so neither that repair nor a later one
+merges or renames them. Each tie drives the read-logic input of its bit and is
+placed beside the register file's read logic.
+
+A metal-only revision flips a bit with one connection. The read logic's input
+of that bit moves from its own tie to the nearest tie of the other value,
+which is another ``CHIP_ID`` bit's tie a few microns away or the tie of a
+spare group. For example, 0x51D3 differs from 0x51D2 in bit 0 alone, so the
+read input of bit 0 moves from its ``sg13g2_tielo`` to the ``sg13g2_tiehi`` of
+bit 1, which then drives two inputs.
+
+Write select of the result buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of 1.0 and 1.1 (sign-off of ``route-7``, mode ``func``,
+slow corner, +0.128 ns) started at ``u_core.u_result_window.ahead[0]``. It ran
+through the compare ``ahead == 0`` to ``pass_ready``, ``zero_write`` and
+``write_valid``, into the result buffer's ``write_enable``, and through the
+decode ``write_enable & (write_index == entry)`` of each of the 160 entries
+to the ``GATE`` pins of that entry's cloned clock gates. The data took 6.8 ns
+of the 8.695 ns period. Its last gate, a ``sg13g2_nor2_1``, drove 134 fF of
+``GATE`` pins at a 1.72 ns transition and took 1.48 ns by itself.
+
+2.0 takes both compares off the path with registers that hold their result a
+cycle ahead:
+
+- ``result_window`` keeps ``ahead == 0`` as the flag register
+  ``ahead_zero``. It loads in the same cycles as ``ahead``, with the value
+  that the new ``ahead`` gives, and ``pass_ready`` is ``pending`` AND
+  ``ahead_zero``.
+- ``res_fifo`` keeps the decode of ``write_index`` as two registered one-hot
+  selects, ``write_row`` of 10 bits and ``write_column`` of 16
+  (160 = 10 x 16), where entry ``16 r + c`` has row ``r`` and column ``c``.
+  Both load the decode of the next index on the edge that advances the write
+  pointer, and reset to entry 0 with it. Each entry's clock-gate enable is
+  ``write_enable`` AND its row AND its column.
+
+The one-lane build stays an RTL and bench option of 2.0, since its logic would
+fill only about 29% of the free area of 2.0's package. Its result buffer of 16
+entries has one row of 16 columns.
+
+From a register to a ``GATE`` pin the path is then the few gates of
+``write_valid`` and ``write_enable``, the buffer tree of ``write_enable`` and
+one three-input AND per entry. A one-hot select of all 160 entries would do
+the same with 160 scan flip-flops, about 10,200 um2, which the utilization
+can't take beside the spare cells (below). The 26 row and column registers
+take about 1,700 um2.
+
+Neither register needs a timing exception, since each holds exactly the value
+of the logic that it replaces. RTL assertions check that in every cycle out
+of reset: ``ahead_zero`` equals ``ahead == 0``, and ``write_row`` and
+``write_column`` equal the one-hot decode of ``write_index``. The bench runs
+both at an almost-full result buffer, through its last entries and across the
+wrap from entry 159 to entry 0. The result buffer's behaviour at its ports
+does not change (*Laager-SLD interface*, section *Revision 2.0*).
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only revision can use only the cells that are already on the die, so
+2.0 carries groups of spare cells on a grid over the standard-cell area. The
+mix of a group follows the changes that a metal-only revision of this chip
+meets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - spare cells in each group
+   * - a new state bit
+     - one register, ``sg13g2_dfrbpq_1``
+   * - a term in a register's next state (hold, set, clear, toggle)
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``
+   * - a decode term of an address or a state
+     - two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``
+   * - a mux select, such as a register's load or a read-mux input
+     - ``sg13g2_mux2_1``
+   * - an enable or a polarity
+     - two ``sg13g2_inv_1``
+   * - a connection to a group further away
+     - ``sg13g2_buf_2``
+   * - a constant
+     - the group's ``sg13g2_tiehi`` and ``sg13g2_tielo``
+
+The tie cells also tie every spare input, and the outputs stay open. A group
+has 25 inputs, and each tie drives at most eight of them (the Liberty's
+fanout limit), so a group has two ``sg13g2_tiehi`` and two ``sg13g2_tielo``.
+The inputs of the NAND, AND-OR and OR-AND gates are tied high and the others
+low, which leaves a free load on a tie of each value for a constant that a
+change takes.
+
+The spare register is a sink of the core clock tree. The flow connects its
+``CLK`` to ``core_clk`` before the tree stage, so the tree builder hangs it on
+an ungated leaf like any other register, and ties ``RESET_B`` and ``D`` low.
+It is held in reset with ``Q`` at 0, so it gives no unknown in the four-state
+reset check, and it is no unclocked register for the timing checks. It is a
+plain flip-flop in no scan chain, because a metal-only change would not stitch
+a chain again. The floorplan rules and the scan flush count the registers
+outside the chains, so a used spare register shows there as one more.
+
+Most of the core's leaves sit behind a clock gate (2,036 of 2,184 in 1.0), and
+a register hooked to a gated leaf loads only when that gate opens. A change
+that extends an ungated core register therefore uses the spare register as it
+is. A change in a gated branch or in another clock domain moves ``CLK`` to a
+leaf of that gate or domain that has room under the fanout limit of 8. In the
+same way ``RESET_B`` joins a reset driver of the register's domain with room
+under the limit (in 1.0, 98 of the 194 drivers of ``RESET_B`` pins already
+drive eight). The domain's reset is the one that the new register must clear
+on: the core reset, the ring reset, ``pix_rst_n`` for the pixel side, or the
+receiver's reset where the register must also clear at ``RESTART``.
+
+``flow/spares.tcl`` creates the groups after global placement, from the
+``POST_GLOBAL_PLACE`` hook after scan stitching. A group's cells take legal
+sites in three placement rows round its grid point, and detailed placement
+legalises the other cells round them. Every spare gate and tie is
+``dont_touch``, so no later stage removes, resizes or reconnects them. The
+spare register can't be, since the tree builder stops on a ``dont_touch``
+sink, and no repair removes or resizes a register whose output is open.
+
+We set the number of groups by reach. Every core register must have a spare
+of each type within 250 um, Manhattan distance, which is also the span of a
+clock-gate cluster. Since each group holds every type, that is the distance
+from each register to its nearest group. The grid is laid out for 240 um from
+a group's centre, which leaves 10 um for the group's own extent. The channels
+and the central band carry it across their full width, spine included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, clear of the SRAM halos
+     - size
+     - groups
+     - farthest point from a group's centre
+   * - channel 0, channel 1
+     - 1,779.84 x 300 um each
+     - one row of 10 along the middle, 178 um apart
+     - 150 + 89 = 239 um
+   * - central band
+     - 1,779.84 x 514 um
+     - two rows of 8, 257 um apart, 222 um apart in a row
+     - 128 + 111 = 239 um
+
+A strip beside an SRAM row, in the spine or between an SRAM and the core
+edge, gets a group of its own only where it holds a register beyond the reach
+of the bands' groups. A strip is at most 80 x 211 um with its halos, so one
+group reaches all of it. In 1.0's placement (``route-7``) four strips held
+such registers, the four edge strips beside the two middle rows, with the
+pixel receiver and the register file on the west and the result buffer on the
+east, which gives 20 + 16 + 4 = 40 groups. The count in 2.0 is a result of
+its own placement and goes in ``runs/``.
+
+A group's logic cells take 39.36 um of a row (148.8 um2), and four ties add
+29.0 um2, so 40 groups take about 7,110 um2, 0.33% of the 2,123,388 um2 of
+free core area. The spares count in the placement-stage utilization, which
+must still round to 52%, that is stay below 52.5% or 1,114,779 um2. The room
+is small, so the budget is kept from 2.0's own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - 1.0 placed (``route-7``, ``3_place.odb``)
+     - 1,104,019
+   * - 2.0's RTL (release 1.1's function, the write selects and the ready
+       flag, the ``CHIP_ID`` ties), synthesized logic without buffers, and
+       the scan flops of its 31 new registers
+     - about +6,000
+   * - 40 spare groups
+     - about +7,110
+   * - sum, before recovery
+     - about 1,117,100 (52.6%)
+   * - area recovered at placement
+     - at least 2,400 needed
+
+Placement therefore ends with an area recovery (``repair_timing
+-recover_power``) that downsizes cells on paths with setup slack to spare,
+after the repair for setup. On 1.0's placed database it recovered about
+2,600 um2 for 0.04 ns of the worst slack at placement. The flow log gives the
+placed area before and after the spares and after the recovery, and
+``utilization`` judges the result on ``3_place.odb``. Buffers for the nets
+that cross an SRAM row are added after global routing, so they don't count
+here.
+
+The project's own checks gain one script for this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - measures
+   * - ``spare_cells``
+     - spares by type and group, each placed, the gates and ties
+       ``dont_touch``, every spare register clocked from an ungated core leaf
+       with ``RESET_B`` and ``D`` tied low, inputs tied within the fanout limit
+       and outputs open for the spares that no change has used, the farthest
+       core register from a spare of each type against 250 um, and the
+       ``CHIP_ID`` value read through the 16 ties against the specified value,
+       each tie ``dont_touch`` and within the fanout limit
+
+ECO 1 as a worked example
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 added 73 cells for ``FUSION.REJECT``. Had it been a metal-only change
+on a die with these spares, its parts would have found these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of ECO 1
+     - cells
+     - what the spares offer
+   * - the four ``REJECT`` registers
+     - 4 ``sg13g2_sdfrbpq_1``
+     - the register of four groups, outside the chains
+   * - their load muxes
+     - 4 ``sg13g2_mux2_1``
+     - the mux of the same groups
+   * - next-state terms of ``write_request``, ``command``, ``ring_overrun``
+       and ``read_shift[0]``
+     - 7 (XOR, four NOR with an inverted input, OR, AND-OR)
+     - the AND-OR, OR-AND and XOR, with inverters
+   * - decode terms of addresses 0x00 and 0x06, the write handshake and the
+       read load
+     - 14, of up to four inputs
+     - NAND, NOR and inverters, two or three of them for a term of three or
+       four inputs
+   * - the result kill, 18 bits in each lane
+     - 44 (2 NAND, 6 four-input AND, 36 NOR with an inverted input)
+     - none near enough, since every bit needs about two spare gates
+
+The first four parts are 29 cells around the register file, the sequencer and
+lane 0, with about 42 two-input gates once the wider terms are split, four XOR
+and three muxes in the register file's part alone. Within 250 um of that
+cluster lie only two groups, with 18 two-input gates, two XOR and two muxes,
+so the change would take the spares of about five groups, out to about
+450 um. Reach is therefore the rule for a single term near any register, not
+for a whole function. The result kill does not fit at all, because it puts a
+gate on every bit of a bus, and each lane would need about 40 spare gates
+beside it. A change of that kind needs a narrower point in the netlist, such
+as one enable that the bus already shares, or else a base-layer revision.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change may alter the masks of Metal1 to Metal5, TopMetal1 and
+TopMetal2 and of the vias between them (Via1 to Via4, TopVia1 and TopVia2).
+The base layers (Activ, GatPoly, the wells and implants, and Cont) stay as
+they are, their fill included. Every spare and tie has its pins on Metal1, so
+each connection that a change makes is drawn on Metal1 and above.
+
+The next change of 2.0 follows the ECO rule of this plan. It is a script in
+``eco/`` on 2.0's final routed database, with any RTL or test change as a
+patch in ``eco/`` that ``make`` applies to a copy of the checkout, and it has
+its own sign-off configuration with the same locked limits, a ``[frozen]``
+table and goals. As a metal-only change it adds no cell but uses spares. It
+clears ``dont_touch`` on each spare that it uses, since OpenROAD refuses to
+connect a pin of a ``dont_touch`` cell (ODB-0369, ODB-0370), and it mends
+antennas with jumpers (``repair_antennas -jumper_only``) or by taking a wire
+up a layer near the gate, never with a diode, which is a base-layer cell. A
+spare register's ``CLK`` has a gate area of 0.2418 um2, so at the cumulative
+ratio of 200 only about 240 um of Metal2 may join it before a diffusion does.
+``[frozen]`` keeps the ports, pins, pin order, outline, placement and base
+layers of 2.0's database, and lists the spares that the change uses (and the
+clock tree, where it uses a spare register) as exceptions with their reason.
+The goals hold cells added, removed, resized and moved at 0, and setup and
+hold at every corner and mode to within 2% of the period below 2.0's figures.
+
+Flow
+~~~~
+
+2.0 changes the flow where 1.x needed its ECO on sign-off's extraction:
+
+- The data transition is bounded in the flow's constraints
+  (``constraints/laager_flow.sdc``), inside the range that the Liberty
+  characterizes, so that repair at placement, after the tree and after global
+  routing sizes a driver like 1.x's ``sg13g2_nor2_1``. The slow Liberty
+  allows 2.5074 ns, its last table point, and the 1.72 ns edge of 1.x fell in
+  the widest step of its tables, from 1.263 to 2.5074 ns. The bound and its
+  reason are given in that file. Sign-off's constraints are unchanged.
+- Nets that cross an SRAM row are buffered at placement or after global
+  routing, on the parasitics that the flow uses there (the global routes,
+  after global routing). In 1.x only the ECO on sign-off's extraction found
+  their detour and mended it, with 94 strong buffers in the release. The flow
+  log gives the crossing nets and buffers that each stage leaves, and the ECO
+  mends only the last violations.
+- TopMetal1 is closed to signals from the first detailed route, except in the
+  clock trunk's own columns, as ECO 1 did. The own check ``signal_layers``
+  must pass on 2.0.
+- The flow's own timing reads sign-off's constraints, ``laager_func.sdc`` and
+  ``laager_shift.sdc`` with ``test_mode`` by case analysis, mode by mode and
+  corner by corner, and its last figures should agree with sign-off's within
+  about 20 ps. 1.0's ECO judged on the flow's constraints with ``test_mode``
+  free and reported -0.259 ns where sign-off met setup by 0.128 ns.
+- The skew aim of 0.45 ns is tried again in the ECO, on sign-off's
+  extraction. 1.0 reached 0.506 ns, because the tree stage trims on
+  placement estimates. The limit of 0.6 ns stands.
+
+ECO 1's files
+~~~~~~~~~~~~~
+
+ECO 1's files leave the working tree: ``eco/eco1.patch``, which is now
+applied, ``eco/eco1.mk``, ``eco/eco1.tcl``, ``eco/eco1_registers.txt`` and
+``signoff/laager_eco1.toml``. They stay at release 1.1's commit, 7277869,
+from which run ``eco1-4`` signed 1.1 off, and section *Release 1.1 ECO*
+describes them as they are there. ``make`` and ``make signoff`` in the working
+tree build and sign off 2.0 alone.

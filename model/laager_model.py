@@ -20,6 +20,7 @@ PHASE_I3 = 14
 DEFAULT_MIN_MODULATION = 16
 DEFAULT_AGREE_TOLERANCE = 64
 DEFAULT_SAT_LEVEL = 1020
+DEFAULT_REJECT = 0
 
 # State word fields as (lowest bit, width)
 FIELDS = {
@@ -206,11 +207,16 @@ def decode_word(word, min_modulation):
     )
 
 
-def fuse(a, b, agree_tolerance):
-    """Return (source, phase) of one pixel from the decodes of projectors A and B."""
+def fuse(a, b, agree_tolerance, reject=DEFAULT_REJECT):
+    """Return (source, phase) of one pixel from the decodes of projectors A and B.
+
+    reject is FUSION.REJECT of release 1.1. At 0 the fusion is that of 1.0.
+    """
     if a.valid and b.valid:
         if abs(a.phase - b.phase) <= agree_tolerance:
             return 3, (a.phase + b.phase) // 2
+        if reject:
+            return 0, 0
         if a.modulation >= b.modulation:
             return 1, a.phase
         return 2, b.phase
@@ -245,18 +251,18 @@ def accumulate(frames, sat_level):
     return words_a, words_b
 
 
-def decode_window(words_a, words_b, min_modulation, agree_tolerance):
+def decode_window(words_a, words_b, min_modulation, agree_tolerance, reject=DEFAULT_REJECT):
     """Return the 18-bit result of every pixel of the window."""
     results = []
     for word_a, word_b in zip(words_a, words_b):
         a = decode_word(word_a, min_modulation)
         b = decode_word(word_b, min_modulation)
-        results.append(result_word(*fuse(a, b, agree_tolerance)))
+        results.append(result_word(*fuse(a, b, agree_tolerance, reject)))
     return results
 
 
-def run_sequence(frames, min_modulation, agree_tolerance, sat_level):
+def run_sequence(frames, min_modulation, agree_tolerance, sat_level, reject=DEFAULT_REJECT):
     """Return the 1,024 result pairs {res_d1, res_d0} of one sequence of 30 frames."""
     words_a, words_b = accumulate(frames, sat_level)
-    results = decode_window(words_a, words_b, min_modulation, agree_tolerance)
+    results = decode_window(words_a, words_b, min_modulation, agree_tolerance, reject)
     return [pair_word(results[2 * i], results[2 * i + 1]) for i in range(PAIRS)]

@@ -8,6 +8,7 @@ from pathlib import Path
 from laager_model import (
     DEFAULT_AGREE_TOLERANCE,
     DEFAULT_MIN_MODULATION,
+    DEFAULT_REJECT,
     DEFAULT_SAT_LEVEL,
     FRAMES,
     PAIRS,
@@ -18,9 +19,10 @@ from laager_scene import make_scene, projector_decodes
 
 COMMAND = "python3 model/make_cases.py tests/cases"
 
-# MIN_MODULATION, AGREE_TOLERANCE, SAT_LEVEL
-DEFAULT_PARAMETERS = (DEFAULT_MIN_MODULATION, DEFAULT_AGREE_TOLERANCE, DEFAULT_SAT_LEVEL)
-STRICT_PARAMETERS = (40, 16, 1000)
+# MIN_MODULATION, AGREE_TOLERANCE, SAT_LEVEL, FUSION
+DEFAULT_PARAMETERS = (DEFAULT_MIN_MODULATION, DEFAULT_AGREE_TOLERANCE, DEFAULT_SAT_LEVEL, DEFAULT_REJECT)
+STRICT_PARAMETERS = (40, 16, 1000, 0)
+REJECT_PARAMETERS = (40, 16, 1000, 1)
 
 # Every scene carries boundary pixels for both parameter sets
 TOLERANCES = (16, 64)
@@ -58,6 +60,7 @@ CASES = (
     ("scene1", "scene1", STRICT_PARAMETERS),
     ("scene2", "scene2", DEFAULT_PARAMETERS),
     ("scene0_alt", "scene0", STRICT_PARAMETERS),
+    ("scene0_reject", "scene0", REJECT_PARAMETERS),
 )
 
 
@@ -115,14 +118,14 @@ def mismatches(expected, actual):
 # Path counts
 
 def path_counts(frames, parameters):
-    min_modulation, agree_tolerance, sat_level = parameters
+    min_modulation, agree_tolerance, sat_level, reject = parameters
     decodes_a, decodes_b = projector_decodes(frames, min_modulation, sat_level)
     sources = Counter()
     reasons = Counter()
     fusion = Counter()
     periods = set()
     for a, b in zip(decodes_a, decodes_b):
-        source, _ = fuse(a, b, agree_tolerance)
+        source, _ = fuse(a, b, agree_tolerance, reject)
         sources[source] += 1
         for decode in (a, b):
             if decode.valid:
@@ -135,6 +138,8 @@ def path_counts(frames, parameters):
         if a.valid and b.valid:
             if source == 3:
                 fusion["averaged"] += 1
+            elif source == 0:
+                fusion["apart, rejected"] += 1
             elif a.modulation == b.modulation:
                 fusion["apart, tie, A kept"] += 1
             else:
@@ -144,14 +149,36 @@ def path_counts(frames, parameters):
     return sources, reasons, fusion, len(periods)
 
 
+def tolerance_pixels(frames, parameters):
+    """Count the pixels whose valid projectors lie AGREE_TOLERANCE and one step
+    more apart, by that step (0 or 1), pixel parity (0 even, 1 odd) and source."""
+    min_modulation, agree_tolerance, sat_level, reject = parameters
+    decodes_a, decodes_b = projector_decodes(frames, min_modulation, sat_level)
+    counts = Counter()
+    for pixel, (a, b) in enumerate(zip(decodes_a, decodes_b)):
+        step = abs(a.phase - b.phase) - agree_tolerance
+        if a.valid and b.valid and step in (0, 1):
+            source, _ = fuse(a, b, agree_tolerance, reject)
+            counts[step, pixel % 2, source] += 1
+    return counts
+
+
 def summary(name, frames, parameters):
     sources, reasons, fusion, periods = path_counts(frames, parameters)
-    lines = [f"{name} (MIN_MODULATION {parameters[0]}, AGREE_TOLERANCE {parameters[1]}, SAT_LEVEL {parameters[2]})"]
+    lines = [f"{name} (MIN_MODULATION {parameters[0]}, AGREE_TOLERANCE {parameters[1]}, SAT_LEVEL {parameters[2]}, "
+             f"REJECT {parameters[3]})"]
     lines.append("  source      " + "  ".join(f"{s}: {sources[s]}" for s in range(4)))
     lines.append("  projector   " + "  ".join(f"{key}: {reasons[key]}" for key in
                                             ("valid", "count", "saturated", "modulation", "k=-1", "k=256")))
     lines.append("  fusion      " + "  ".join(f"{key}: {value}" for key, value in sorted(fusion.items())))
     lines.append(f"  periods with a valid decode: {periods} of 256")
+    boundary = tolerance_pixels(frames, parameters)
+    for step, label in ((0, "exactly AGREE_TOLERANCE apart"), (1, "one step further apart")):
+        counts = []
+        for parity, pixel in ((0, "even"), (1, "odd")):
+            sources = sorted((source, count) for (s, p, source), count in boundary.items() if (s, p) == (step, parity))
+            counts.append(f"{pixel} " + (", ".join(f"{count} with source {source}" for source, count in sources) or "0"))
+        lines.append(f"  {label}: " + ", ".join(counts))
     return lines
 
 
@@ -164,10 +191,12 @@ def readme(summaries):
         "from the reference model and the synthetic scenes in model/, and must not be",
         "edited by hand. Each NAME.pix.hex holds the 30 frames of a sequence, frame 0",
         "first, as 1,024 lines of {pix_d1[9:0], pix_d0[9:0]} per frame. NAME.par.hex",
-        "holds MIN_MODULATION, AGREE_TOLERANCE and SAT_LEVEL, and NAME.res.hex the",
-        "1,024 result pairs {res_d1[17:0], res_d0[17:0]} that the decode gives.",
-        "scene0_alt has no pixel file of its own: it is scene0's frames decoded with",
-        "scene1's parameters.",
+        "holds MIN_MODULATION, AGREE_TOLERANCE, SAT_LEVEL and FUSION (REJECT in bit",
+        "0, release 1.1), and NAME.res.hex the 1,024 result pairs",
+        "{res_d1[17:0], res_d0[17:0]} that the decode gives. The cases with REJECT 0",
+        "give release 1.0's results. scene0_alt and scene0_reject have no pixel file",
+        "of their own: they are scene0's frames decoded with scene1's parameters,",
+        "with REJECT 0 and 1.",
         "",
         "Decode paths in each case, counted by pixel (source) and by projector:",
         "",

@@ -3,9 +3,10 @@
 // converts the Gray codes and checks each projector's mask, while two CORDIC
 // pipelines take the phase of each projector. The stage after the CORDICs
 // picks the period index and forms the unwrapped phase, and the last stage
-// fuses the two projectors. MIN_MODULATION and AGREE_TOLERANCE come from the
-// lane's own copy, loaded at the start of a pass, so the last pixels of a
-// window never see the parameters of the next sequence.
+// fuses the two projectors; with FUSION.REJECT a pixel whose valid projectors
+// disagree gives result 0 with source 0. MIN_MODULATION, AGREE_TOLERANCE and
+// REJECT come from the lane's own copy, loaded at the start of a pass, so the
+// last pixels of a window never see the parameters of the next sequence.
 module dec_lane #(
     parameter int ISSUE_DELAY = 3
 ) (
@@ -20,6 +21,7 @@ module dec_lane #(
     input  logic        load_parameters,
     input  logic [9:0]  min_modulation,
     input  logic [15:0] agree_tolerance,
+    input  logic        fusion_reject,
 
     input  logic [59:11] word_a_even,
     input  logic [59:11] word_a_odd,
@@ -45,6 +47,7 @@ module dec_lane #(
 
     logic [9:0]             lane_min_modulation;
     logic [15:0]            lane_agree_tolerance;
+    logic                   lane_fusion_reject;
 
     logic [59:11]           word_a;
     logic [59:11]           word_b;
@@ -129,9 +132,11 @@ module dec_lane #(
         if (!reset_n) begin
             lane_min_modulation  <= 10'd0;
             lane_agree_tolerance <= 16'd0;
+            lane_fusion_reject   <= 1'b0;
         end else if (load_parameters) begin
             lane_min_modulation  <= min_modulation;
             lane_agree_tolerance <= agree_tolerance;
+            lane_fusion_reject   <= fusion_reject;
         end
     end
 
@@ -208,6 +213,8 @@ module dec_lane #(
     always_comb begin
         if (valid_a && valid_b && agree)
             fused = {2'd3, average};
+        else if (valid_a && valid_b && lane_fusion_reject)
+            fused = 18'd0;
         else if (valid_a && (phase_a_stronger || !valid_b))
             fused = {2'd1, phase_a};
         else if (valid_b)

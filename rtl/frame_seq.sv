@@ -26,6 +26,7 @@ module frame_seq #(
 
     input  logic [9:0]  cfg_min_modulation,
     input  logic [15:0] cfg_agree_tolerance,
+    input  logic        cfg_fusion_reject,
     input  logic [9:0]  cfg_sat_level,
 
     input  logic        windows_full,
@@ -54,6 +55,7 @@ module frame_seq #(
     output logic        decode_pixel_odd,
     output logic [9:0]  min_modulation,
     output logic [15:0] agree_tolerance,
+    output logic        fusion_reject,
 
     output logic        status_sequence_active,
     output logic        status_pass_active,
@@ -206,10 +208,12 @@ module frame_seq #(
         if (!reset_n) begin
             min_modulation  <= 10'd0;
             agree_tolerance <= 16'd0;
+            fusion_reject   <= 1'b0;
             sat_level       <= 10'd0;
         end else if (start_accepted) begin
             min_modulation  <= cfg_min_modulation;
             agree_tolerance <= cfg_agree_tolerance;
+            fusion_reject   <= cfg_fusion_reject;
             sat_level       <= cfg_sat_level;
         end
     end

@@ -83,6 +83,7 @@ module laager_core #(
     // verilator lint_on UNUSEDSIGNAL
     logic [9:0]  min_modulation;
     logic [15:0] agree_tolerance;
+    logic        fusion_reject;
 
     // Banks, indexed A0 to A3 then B0 to B3
     logic [63:0] read_word [8];
@@ -124,6 +125,7 @@ module laager_core #(
     logic [15:0] register_read_data;
     logic [9:0]  cfg_min_modulation;
     logic [15:0] cfg_agree_tolerance;
+    logic        cfg_fusion_reject;
     logic [9:0]  cfg_sat_level;
     logic        cmd_restart;
     logic        cmd_bist_start;
@@ -224,6 +226,7 @@ module laager_core #(
         .sequencer_idle         (sequencer_idle),
         .cfg_min_modulation     (cfg_min_modulation),
         .cfg_agree_tolerance    (cfg_agree_tolerance),
+        .cfg_fusion_reject      (cfg_fusion_reject),
         .cfg_sat_level          (cfg_sat_level),
         .windows_full           (windows_full),
         .pass_ready             (pass_ready),
@@ -248,6 +251,7 @@ module laager_core #(
         .decode_pixel_odd       (decode_pixel_odd),
         .min_modulation         (min_modulation),
         .agree_tolerance        (agree_tolerance),
+        .fusion_reject          (fusion_reject),
         .status_sequence_active (status_sequence_active),
         .status_pass_active     (status_pass_active),
         .pass_cycles            (pass_cycles),
@@ -472,6 +476,7 @@ module laager_core #(
             .load_parameters (pass_start),
             .min_modulation  (min_modulation),
             .agree_tolerance (agree_tolerance),
+            .fusion_reject   (fusion_reject),
             .word_a_even     (read_word[0][59:11]),
             .word_a_odd      (read_word[2][59:11]),
             .word_b_even     (read_word[4][59:11]),
@@ -490,6 +495,7 @@ module laager_core #(
             .load_parameters (pass_start),
             .min_modulation  (min_modulation),
             .agree_tolerance (agree_tolerance),
+            .fusion_reject   (fusion_reject),
             .word_a_even     (read_word[1][59:11]),
             .word_a_odd      (read_word[3][59:11]),
             .word_b_even     (read_word[5][59:11]),
@@ -545,6 +551,7 @@ module laager_core #(
             .load_parameters (pass_start),
             .min_modulation  (min_modulation),
             .agree_tolerance (agree_tolerance),
+            .fusion_reject   (fusion_reject),
             .word_a_even     (channel_a[0]),
             .word_a_odd      (channel_a[1]),
             .word_b_even     (channel_b[0]),
@@ -658,6 +665,7 @@ module laager_core #(
         .register_read_data     (register_read_data),
         .cfg_min_modulation     (cfg_min_modulation),
         .cfg_agree_tolerance    (cfg_agree_tolerance),
+        .cfg_fusion_reject      (cfg_fusion_reject),
         .cfg_sat_level          (cfg_sat_level),
         .cmd_restart            (cmd_restart),
         .cmd_bist_start         (cmd_bist_start),

@@ -22,6 +22,7 @@ module regs #(
     // Configuration and commands
     output logic [9:0]  cfg_min_modulation,
     output logic [15:0] cfg_agree_tolerance,
+    output logic        cfg_fusion_reject,
     output logic [9:0]  cfg_sat_level,
     output logic        cmd_restart,
     output logic        cmd_bist_start,
@@ -55,6 +56,7 @@ module regs #(
     localparam logic [6:0] ADDRESS_AGREE_TOLERANCE = 7'h03;
     localparam logic [6:0] ADDRESS_SAT_LEVEL = 7'h04;
     localparam logic [6:0] ADDRESS_CONFIG = 7'h05;
+    localparam logic [6:0] ADDRESS_FUSION = 7'h06;
     localparam logic [6:0] ADDRESS_STATUS = 7'h08;
     localparam logic [6:0] ADDRESS_ERRORS = 7'h09;
     localparam logic [6:0] ADDRESS_FRAME_ERROR_COUNT = 7'h0A;
@@ -64,7 +66,7 @@ module regs #(
     localparam logic [6:0] ADDRESS_PASS_CYCLES = 7'h0E;
     localparam logic [6:0] ADDRESS_RESULT_PEAK = 7'h0F;
 
-    localparam logic [15:0] CHIP_ID = 16'h51D0;
+    localparam logic [15:0] CHIP_ID = 16'h51D2;
     localparam logic [15:0] CONFIG = {12'(RESULT_DEPTH), 4'(DECODE_LANES)};
 
     localparam logic [9:0] RESET_MIN_MODULATION = 10'd16;
@@ -98,6 +100,7 @@ module regs #(
     logic [9:0]  min_modulation;
     logic [15:0] agree_tolerance;
     logic [9:0]  sat_level;
+    logic        fusion_reject;
     logic [3:0]  command;
     logic        ring_overrun;
 
@@ -109,7 +112,8 @@ module regs #(
     );
 
     assign write_busy = (write_request != write_acknowledge_seen);
-    assign writable = (register_address >= ADDRESS_CONTROL) & (register_address <= ADDRESS_SAT_LEVEL);
+    assign writable = ((register_address >= ADDRESS_CONTROL) & (register_address <= ADDRESS_SAT_LEVEL))
+                    | (register_address == ADDRESS_FUSION);
     assign write_accepted = register_write & writable & !write_busy;
 
     always_ff @(posedge ring_clock or negedge ring_rst_n) begin
@@ -118,6 +122,7 @@ module regs #(
             min_modulation <= RESET_MIN_MODULATION;
             agree_tolerance <= RESET_AGREE_TOLERANCE;
             sat_level <= RESET_SAT_LEVEL;
+            fusion_reject <= 1'b0;
             command <= '0;
             ring_overrun <= 1'b0;
         end else begin
@@ -134,6 +139,9 @@ module regs #(
 
             if (write_accepted && register_address == ADDRESS_SAT_LEVEL)
                 sat_level <= register_write_data[9:0];
+
+            if (write_accepted && register_address == ADDRESS_FUSION)
+                fusion_reject <= register_write_data[0];
 
             if (register_write && writable && write_busy)
                 ring_overrun <= 1'b1;
@@ -162,6 +170,7 @@ module regs #(
             cfg_min_modulation <= RESET_MIN_MODULATION;
             cfg_agree_tolerance <= RESET_AGREE_TOLERANCE;
             cfg_sat_level <= RESET_SAT_LEVEL;
+            cfg_fusion_reject <= 1'b0;
             cmd_restart <= 1'b0;
             cmd_bist_start <= 1'b0;
             cmd_bist_abort <= 1'b0;
@@ -172,6 +181,7 @@ module regs #(
                 cfg_min_modulation <= min_modulation;
                 cfg_agree_tolerance <= agree_tolerance;
                 cfg_sat_level <= sat_level;
+                cfg_fusion_reject <= fusion_reject;
             end
 
             cmd_restart <= write_arrived & command[COMMAND_RESTART];
@@ -280,14 +290,24 @@ module regs #(
         end
     end
 
+    // Chip identity from tie cells
+    logic [15:0] chip_id_value;
+
+    chip_id #(
+        .VALUE (CHIP_ID)
+    ) u_chip_id (
+        .value (chip_id_value)
+    );
+
     // Read multiplexer
     always_comb begin
         case (register_address)
-            ADDRESS_CHIP_ID:           register_read_data = CHIP_ID;
+            ADDRESS_CHIP_ID:           register_read_data = chip_id_value;
             ADDRESS_MIN_MODULATION:    register_read_data = {6'd0, min_modulation};
             ADDRESS_AGREE_TOLERANCE:   register_read_data = agree_tolerance;
             ADDRESS_SAT_LEVEL:         register_read_data = {6'd0, sat_level};
             ADDRESS_CONFIG:            register_read_data = CONFIG;
+            ADDRESS_FUSION:            register_read_data = {15'd0, fusion_reject};
             ADDRESS_STATUS:            register_read_data = {9'd0, status_copy.status};
             ADDRESS_ERRORS:            register_read_data = {9'd0, status_copy.errors[5], ring_overrun, status_copy.errors[4:0]};
             ADDRESS_FRAME_ERROR_COUNT: register_read_data = status_copy.frame_error_count;

@@ -1,8 +1,10 @@
 // The result buffer is an asynchronous FIFO of result pairs from the core
 // clock to the pixel clock, with Gray pointers of even modulus so that any
 // even DEPTH works. Each entry has its own clock gate, opened by its write
-// enable. free_entries is registered and counted against the synchronized
-// read pointer, so it may under-report for a few cycles but never over-reports.
+// enable, which we take from registered one-hot row and column selects of the
+// write index, so no wide compare sits behind the gates. free_entries is
+// registered and counted against the synchronized read pointer, so it may
+// under-report for a few cycles but never over-reports.
 module res_fifo #(
     parameter int DEPTH = 160
 ) (
@@ -23,6 +25,8 @@ module res_fifo #(
     localparam int INDEX_WIDTH = $clog2(DEPTH);
     localparam int OCCUPANCY_WIDTH = $clog2(DEPTH + 1);
     localparam logic [7:0] ALL_FREE = 8'(DEPTH);
+    localparam int COLUMNS = 16;
+    localparam int ROWS = (DEPTH + COLUMNS - 1) / COLUMNS;
 
     // Write side
     logic                       write_enable;
@@ -70,6 +74,37 @@ module res_fifo #(
             free_entries <= ALL_FREE - 8'(write_occupancy) - 8'(write_enable);
     end
 
+    // Write selects, decoded from the next index a cycle ahead
+    logic [INDEX_WIDTH-1:0] next_write_index;
+    logic [ROWS-1:0]        next_write_row;
+    logic [COLUMNS-1:0]     next_write_column;
+    logic [ROWS-1:0]        write_row;
+    logic [COLUMNS-1:0]     write_column;
+
+    assign next_write_index = (write_index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+
+    always_comb begin
+        for (int row = 0; row < ROWS; row++)
+            next_write_row[row] = (int'(next_write_index) / COLUMNS == row);
+        for (int column = 0; column < COLUMNS; column++)
+            next_write_column[column] = (int'(next_write_index) % COLUMNS == column);
+    end
+
+    always_ff @(posedge core_clock or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            write_row <= ROWS'(1);
+            write_column <= COLUMNS'(1);
+        end else begin
+            assert ((write_row == ROWS'(1) << (int'(write_index) / COLUMNS))
+                    && (write_column == COLUMNS'(1) << (int'(write_index) % COLUMNS)));
+
+            if (write_enable) begin
+                write_row <= next_write_row;
+                write_column <= next_write_column;
+            end
+        end
+    end
+
     // Entries, each on its own gated clock
     logic [35:0] entry_words [DEPTH];
 
@@ -79,7 +114,7 @@ module res_fifo #(
 
         clock_gate u_clock_gate (
             .clock       (core_clock),
-            .enable      (write_enable & (write_index == INDEX_WIDTH'(entry))),
+            .enable      (write_enable & write_row[entry / COLUMNS] & write_column[entry % COLUMNS]),
             .test_enable (test_enable),
             .gated_clock (entry_clock)
         );

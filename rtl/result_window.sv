@@ -37,6 +37,7 @@ module result_window #(
     logic [7:0]  owed;
     logic        pending;
     logic [7:0]  ahead;
+    logic        ahead_zero;
     logic        head_decoded;
     logic [9:0]  pair_count;
     logic        tracking;
@@ -48,7 +49,7 @@ module result_window #(
     logic [7:0]  owed_after_done;
     logic [7:0]  occupancy;
 
-    assign pass_ready   = pending & (ahead == 8'd0);
+    assign pass_ready   = pending & ahead_zero;
     assign windows_full = (owed == 8'd255);
     assign windows_owed = (owed != 8'd0);
 
@@ -106,28 +107,37 @@ module result_window #(
         end
     end
 
-    // The sequence's own window and the head's source
+    // The sequence's own window and the head's source. ahead_zero is kept
+    // beside ahead so that pass_ready, which reaches every result buffer
+    // entry through write_valid, starts at a register.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             pending      <= 1'b0;
             ahead        <= 8'd0;
-            head_decoded <= 1'b0;
-        end else if (restart) begin
-            pending      <= 1'b0;
+            ahead_zero   <= 1'b1;
             head_decoded <= 1'b0;
         end else begin
-            if (pass_start)
-                head_decoded <= 1'b1;
-            else if (window_done)
-                head_decoded <= 1'b0;
+            assert (ahead_zero == (ahead == 8'd0));
 
-            if (start_accepted) begin
-                pending <= 1'b1;
-                ahead   <= owed_after_done;
-            end else if (sequence_bad || pass_start) begin
-                pending <= 1'b0;
-            end else if (window_done && pending) begin
-                ahead <= ahead - 8'd1;
+            if (restart) begin
+                pending      <= 1'b0;
+                head_decoded <= 1'b0;
+            end else begin
+                if (pass_start)
+                    head_decoded <= 1'b1;
+                else if (window_done)
+                    head_decoded <= 1'b0;
+
+                if (start_accepted) begin
+                    pending    <= 1'b1;
+                    ahead      <= owed_after_done;
+                    ahead_zero <= (owed_after_done == 8'd0);
+                end else if (sequence_bad || pass_start) begin
+                    pending <= 1'b0;
+                end else if (window_done && pending) begin
+                    ahead      <= ahead - 8'd1;
+                    ahead_zero <= (ahead == 8'd1);
+                end
             end
         end
     end

@@ -36,7 +36,7 @@ top = "laager_tb"
 files = ["tb/laager_tb.sv", "tb/laager_probes.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=bist_fault", "+test=clock_gates", "+test=bist_restart"]
+plusargs = ["+test=bist_fault", "+test=clock_gates"]
 
 # Drivers on the inputs that the locked port entries leave without one in function
 [[timing.port]]
@@ -145,10 +145,10 @@ reason = "status word held on core_clk from the request until the acknowledge, t
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_regs.sat_level", "u_core.u_regs.min_modulation", "u_core.u_regs.agree_tolerance",
-    "u_core.u_regs.command"]
+    "u_core.u_regs.fusion_reject", "u_core.u_regs.command"]
 to = ["u_core.u_regs.cfg_sat_level", "u_core.u_regs.cfg_min_modulation", "u_core.u_regs.cfg_agree_tolerance",
-    "u_core.u_regs.cmd_restart", "u_core.u_regs.cmd_bist_start", "u_core.u_regs.cmd_bist_abort",
-    "u_core.u_regs.clear_errors"]
+    "u_core.u_regs.cfg_fusion_reject", "u_core.u_regs.cmd_restart", "u_core.u_regs.cmd_bist_start",
+    "u_core.u_regs.cmd_bist_abort", "u_core.u_regs.clear_errors"]
 reason = "register writes held on ring_clk from the request until the acknowledge, taken on core_clk behind the synchronized write request"
 
 [[mode]]

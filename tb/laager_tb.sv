@@ -10,11 +10,16 @@ module laager_tb;
 
     import laager_tb_pkg::*;
 
-    localparam int CASES = 4;
+    localparam int CASES = 5;
+    localparam int SCENES = 3;
     localparam int FRAMES = 30;
     localparam int PAIRS = 1024;
-    // scene0_alt has no frames of its own: scene0's frames with other parameters
-    localparam string CASE_NAMES [CASES] = '{"scene0", "scene1", "scene2", "scene0_alt"};
+    // scene0_alt and scene0_reject have no frames of their own: scene0's
+    // frames with other parameters
+    localparam string CASE_NAMES [CASES] = '{"scene0", "scene1", "scene2", "scene0_alt", "scene0_reject"};
+
+    // MIN_MODULATION, AGREE_TOLERANCE, SAT_LEVEL and FUSION of each case
+    localparam int CASE_PARAMETERS = 4;
 
     // Gaps in pix_clk edges after the last fall of pix_fval
     localparam int START_GAP = 2;
@@ -26,6 +31,7 @@ module laager_tb;
     localparam logic [6:0] AGREE_TOLERANCE = 7'h03;
     localparam logic [6:0] SAT_LEVEL = 7'h04;
     localparam logic [6:0] CONFIG = 7'h05;
+    localparam logic [6:0] FUSION = 7'h06;
     localparam logic [6:0] STATUS = 7'h08;
     localparam logic [6:0] ERRORS = 7'h09;
     localparam logic [6:0] FRAME_ERROR_COUNT = 7'h0A;
@@ -60,6 +66,8 @@ module laager_tb;
     localparam logic [15:0] PIXEL_OVERFLOW = 16'h0040;
 
     localparam logic [15:0] ALL = 16'hFFFF;
+
+    localparam logic [15:0] CHIP_ID_VALUE = 16'h51D2;
 
     // Pins
     logic core_clk = 1'b0;
@@ -148,7 +156,7 @@ module laager_tb;
     logic clocks_configured = 1'b0;
     int unsigned error_count = 0;
 
-    logic [16:0] parameters [CASES * 3];
+    logic [16:0] parameters [CASES * CASE_PARAMETERS];
     int unsigned release_edge = 0;
     logic traffic_stop = 1'b0;
     logic [15:0] frame_errors = 16'd0;
@@ -283,7 +291,7 @@ module laager_tb;
         int file;
         string path;
         for (int c = 0; c < CASES; c++) begin
-            if (c < 3) begin
+            if (c < SCENES) begin
                 path = {"tests/cases/", CASE_NAMES[c], ".pix.hex"};
                 u_pixel.load(c, path, loaded);
                 if (!loaded)
@@ -296,22 +304,22 @@ module laager_tb;
                 fail({"missing or short vector file ", path});
 
             path = {"tests/cases/", CASE_NAMES[c], ".par.hex"};
-            for (int i = 0; i < 3; i++)
-                parameters[c * 3 + i] = 17'h10000;
+            for (int i = 0; i < CASE_PARAMETERS; i++)
+                parameters[c * CASE_PARAMETERS + i] = 17'h10000;
             file = $fopen(path, "r");
             if (file == 0) begin
                 fail({"missing vector file ", path});
             end else begin
                 $fclose(file);
-                $readmemh(path, parameters, c * 3, c * 3 + 2);
-                for (int i = 0; i < 3; i++)
-                    if (parameters[c * 3 + i][16])
+                $readmemh(path, parameters, c * CASE_PARAMETERS, c * CASE_PARAMETERS + CASE_PARAMETERS - 1);
+                for (int i = 0; i < CASE_PARAMETERS; i++)
+                    if (parameters[c * CASE_PARAMETERS + i][16])
                         fail({"short vector file ", path});
             end
         end
 
         // Runs that follow a reset decode scene0 with the reset values
-        if (parameters[0] != 17'd16 || parameters[1] != 17'd64 || parameters[2] != 17'd1020)
+        if (parameters[0] != 17'd16 || parameters[1] != 17'd64 || parameters[2] != 17'd1020 || parameters[3] != 17'd0)
             fail("scene0 is not at the reset values of the parameters");
     endtask
 
@@ -339,16 +347,24 @@ module laager_tb;
         #(2000.0);
     endtask
 
-    task automatic write_parameters(input int case_index);
-        write_register(MIN_MODULATION, parameters[case_index * 3][15:0]);
-        write_register(AGREE_TOLERANCE, parameters[case_index * 3 + 1][15:0]);
-        write_register(SAT_LEVEL, parameters[case_index * 3 + 2][15:0]);
+    function automatic logic [15:0] case_parameter(input int case_index, input int index);
+        return parameters[case_index * CASE_PARAMETERS + index][15:0];
+    endfunction
+
+    // FUSION goes first, so that it is the earliest write to reach the core.
+    // fusion_unused sets bits 15:1 of FUSION, which must be ignored.
+    task automatic write_parameters(input int case_index, input logic [15:0] fusion_unused = 16'h0000);
+        write_register(FUSION, case_parameter(case_index, 3) | fusion_unused);
+        write_register(MIN_MODULATION, case_parameter(case_index, 0));
+        write_register(AGREE_TOLERANCE, case_parameter(case_index, 1));
+        write_register(SAT_LEVEL, case_parameter(case_index, 2));
     endtask
 
     task automatic expect_parameters(input int case_index, input string what);
-        expect_register(MIN_MODULATION, parameters[case_index * 3][15:0], ALL, what);
-        expect_register(AGREE_TOLERANCE, parameters[case_index * 3 + 1][15:0], ALL, what);
-        expect_register(SAT_LEVEL, parameters[case_index * 3 + 2][15:0], ALL, what);
+        expect_register(MIN_MODULATION, case_parameter(case_index, 0), ALL, what);
+        expect_register(AGREE_TOLERANCE, case_parameter(case_index, 1), ALL, what);
+        expect_register(SAT_LEVEL, case_parameter(case_index, 2), ALL, what);
+        expect_register(FUSION, case_parameter(case_index, 3), ALL, what);
     endtask
 
     // Sequences
@@ -921,6 +937,9 @@ module laager_tb;
         $display("BIST_ABORT sweep: %0d of 16 aborts landed", landed);
         if (landed == 0)
             fail("no abort of the sweep landed, although BIST_START had 16 core edges to cross");
+
+        // RESTART and BIST_START while BIST runs
+        run_bist_restart();
     endtask
 
     // Run: bist_restart
@@ -955,8 +974,10 @@ module laager_tb;
         real second;
         real restarted;
         longint unsigned pairs_before;
+        logic [15:0] windows_before;
 
         pairs_before = u_receiver.total_pairs;
+        read_register(WINDOW_COUNT, windows_before);
 
         // BIST_START while BIST runs: no restart of the run, no BIST_REFUSED
         bist_command(BIST_START, started);
@@ -1000,13 +1021,31 @@ module laager_tb;
         expect_full_bist(started, "BIST_START after RESTART while BIST ran");
 
         // No sequence was started, so no restart owed a window
-        expect_register(WINDOW_COUNT, 16'd0, ALL, "restarts during BIST");
+        expect_register(WINDOW_COUNT, windows_before, ALL, "restarts during BIST");
         expect_no_pairs_since(pairs_before, "restarts during BIST");
     endtask
 
     // Run: params
+    function automatic logic [17:0] expected_result(input int case_index, input int pixel);
+        logic [35:0] pair;
+        pair = u_receiver.expected_pair(case_index, pixel / 2);
+        return pixel % 2 == 0 ? pair[17:0] : pair[35:18];
+    endfunction
+
+    localparam int TRAIN_STARTS = 20;
+    localparam real TRAIN_OFFSET = -430.0;
+
     task automatic run_params();
         int differ;
+        int rejected [2];
+        int other;
+        logic [17:0] kept;
+        logic [15:0] pass_cycles;
+        real pass_end;
+        logic [15:0] drops_before;
+        logic [15:0] drops_after;
+        int drops;
+
         differ = 0;
         for (int i = 0; i < PAIRS; i++)
             if (u_receiver.expected_pair(0, i) != u_receiver.expected_pair(3, i))
@@ -1015,29 +1054,100 @@ module laager_tb;
         if (differ == 0)
             fail("scene0_alt gives the same window as scene0, so the parameter runs show nothing");
 
+        // scene0_reject is scene0_alt with REJECT 1. It may differ only where
+        // scene0_alt keeps one of two projectors, and it must do so in the
+        // even and the odd pixels of pairs.
+        rejected = '{0, 0};
+        other = 0;
+        for (int p = 0; p < 2 * PAIRS; p++) begin
+            kept = expected_result(3, p);
+            if (expected_result(4, p) == kept)
+                continue;
+            if (expected_result(4, p) == 18'd0 && (kept[17:16] == 2'd1 || kept[17:16] == 2'd2))
+                rejected[p % 2]++;
+            else
+                other++;
+        end
+        $display("scene0_reject rejects %0d even and %0d odd pixels that scene0_alt keeps", rejected[0], rejected[1]);
+        if (case_parameter(4, 3) != 16'h0001 || rejected[0] == 0 || rejected[1] == 0 || other != 0)
+            fail($sformatf("scene0_reject (FUSION 0x%04h): %0d even and %0d odd pixels rejected, %0d other changes",
+                           case_parameter(4, 3), rejected[0], rejected[1], other));
+
         write_parameters(0);
         #(1000.0);
 
-        // Write in mid-pass: the window keeps the settings of its start
+        // Writes in mid-pass: the window keeps the settings of its start.
+        // FUSION comes first, with bits 15:1 set, which are ignored.
         expect_window(EXACT, 0);
         start_after_frame(START_GAP);
         u_pixel.send_frames(0, 0, FRAMES);
         #(500.0);
-        write_parameters(3);
+        write_register(FUSION, 16'hFFFF);
+        expect_register(STATUS, PASS_ACTIVE, PASS_ACTIVE, "FUSION written in mid-pass");
+        write_register(MIN_MODULATION, case_parameter(4, 0));
+        write_register(AGREE_TOLERANCE, case_parameter(4, 1));
+        write_register(SAT_LEVEL, case_parameter(4, 2));
 
-        // Start right at the end of the pass takes the new settings, and a
-        // write during the frames does not reach this window
-        expect_window(EXACT, 3);
+        // Start right at the end of the pass takes the new settings, and
+        // writes during the frames do not reach this window
+        expect_window(EXACT, 4);
         start_after_frame(pass_gap);
         fork
-            u_pixel.send_frames(3, 0, FRAMES);
+            u_pixel.send_frames(4, 0, FRAMES);
             begin
                 #(30000.0);
-                write_parameters(0);
+                write_parameters(0, 16'hFFFE);
+                expect_register(STATUS, SEQUENCE_ACTIVE, 16'h003F, "writes during a sequence");
+                expect_parameters(0, "parameters read during a sequence");
             end
         join
+
+        // They reach the next window
+        expect_window(EXACT, 0);
+        start_after_frame(pass_gap);
+        u_pixel.send_frames(0, 0, FRAMES);
         wait_windows(100.0, "windows around parameter writes");
         expect_parameters(0, "parameters read back");
+
+        // A start accepted as soon as a pass has ended, while the lanes still
+        // hold its last pixels, must not change their parameters. The last
+        // window gives the time from the fall of pix_fval to its first pair
+        // at the port, and the pass ends about PASS_CYCLES later, less the
+        // lane and buffer latency of some 200 ns. A train of starts two edges
+        // apart over the 400 ns before that point meets the end of the next
+        // pass: the starts that meet the pass are dropped, and the first one
+        // after it is accepted and takes AGREE_TOLERANCE 0 and REJECT 1,
+        // which would change scene2's last pairs. Every start of the train
+        // owes a source-0 window, and a RESTART ends the last one.
+        read_register(PASS_CYCLES, pass_cycles);
+        pass_end = u_receiver.last_window_first_time - u_pixel.fall_time + real'(pass_cycles) * core_period;
+        write_parameters(2);
+        #(1000.0);
+        expect_window(EXACT, 2);
+        start_after_frame(pass_gap);
+        fork
+            u_pixel.send_frames(2, 0, FRAMES);
+            begin
+                #(30000.0);
+                write_register(AGREE_TOLERANCE, 16'd0);
+                write_register(FUSION, 16'd1);
+            end
+        join
+        read_register(DROP_COUNT, drops_before);
+        for (int i = 0; i < TRAIN_STARTS; i++)
+            expect_window(ZERO, 0);
+        u_pixel.quick_starts(u_pixel.fall_edge + int'($floor((pass_end + TRAIN_OFFSET) / 10.0)), TRAIN_STARTS);
+        command(RESTART);
+        read_register(DROP_COUNT, drops_after);
+        drops = int'(drops_after - drops_before);
+        $display("%0d of %0d starts of the train met the pass and were dropped", drops, TRAIN_STARTS);
+        if (drops == 0 || drops == TRAIN_STARTS)
+            fail($sformatf("bench timing: %0d of %0d starts dropped, so the train missed the end of the pass",
+                           drops, TRAIN_STARTS));
+        write_parameters(0);
+        command(CLEAR_ERRORS);
+        wait_windows(300.0, "windows of the train of starts");
+        expect_register(ERRORS, 16'h0000, ALL, "after the train of starts");
     endtask
 
     // Run: ring
@@ -1096,8 +1206,8 @@ module laager_tb;
         // 32 idle bits after reset, then a read, a write and its read-back
         repeat (40)
             @(posedge core_clk);
-        expect_test_ring(u_ring.frame(4'd0, 1'b1, CHIP_ID, 16'h0000), u_ring.frame(4'd15, 1'b1, CHIP_ID, 16'h51D0),
-                         "read of CHIP_ID");
+        expect_test_ring(u_ring.frame(4'd0, 1'b1, CHIP_ID, 16'h0000),
+                         u_ring.frame(4'd15, 1'b1, CHIP_ID, CHIP_ID_VALUE), "read of CHIP_ID");
         expect_test_ring(u_ring.frame(4'd0, 1'b0, MIN_MODULATION, 16'h0123),
                          u_ring.frame(4'd15, 1'b0, MIN_MODULATION, 16'h0123), "write");
         expect_test_ring(u_ring.frame(4'd0, 1'b1, MIN_MODULATION, 16'h0000),
@@ -1117,7 +1227,7 @@ module laager_tb;
         ring_clock_stopped = 1'b0;
         #(200.0);
         release_reset(1'b1);
-        expect_register(CHIP_ID, 16'h51D0, ALL, "after test mode");
+        expect_register(CHIP_ID, CHIP_ID_VALUE, ALL, "after test mode");
         expect_register(MIN_MODULATION, 16'd16, ALL, "reset value after test mode");
     endtask
 
@@ -1130,23 +1240,24 @@ module laager_tb;
         logic [15:0] field;
     } register_t;
 
-    localparam int REGISTERS = 14;
+    localparam int REGISTERS = 15;
 
     register_t register_map [REGISTERS] = '{
-        '{CHIP_ID,           "CHIP_ID",           16'h51D0, 16'h0000},
-        '{CONTROL,           "CONTROL",           16'h0000, 16'h0000},
-        '{MIN_MODULATION,    "MIN_MODULATION",    16'd16,   16'h03FF},
-        '{AGREE_TOLERANCE,   "AGREE_TOLERANCE",   16'd64,   16'hFFFF},
-        '{SAT_LEVEL,         "SAT_LEVEL",         16'd1020, 16'h03FF},
-        '{CONFIG,            "CONFIG",            16'h0000, 16'h0000},
-        '{STATUS,            "STATUS",            16'h0000, 16'h0000},
-        '{ERRORS,            "ERRORS",            16'h0000, 16'h0000},
-        '{FRAME_ERROR_COUNT, "FRAME_ERROR_COUNT", 16'h0000, 16'h0000},
-        '{DROP_COUNT,        "DROP_COUNT",        16'h0000, 16'h0000},
-        '{WINDOW_COUNT,      "WINDOW_COUNT",      16'h0000, 16'h0000},
-        '{BIST_FAIL,         "BIST_FAIL",         16'h0000, 16'h0000},
-        '{PASS_CYCLES,       "PASS_CYCLES",       16'h0000, 16'h0000},
-        '{RESULT_PEAK,       "RESULT_PEAK",       16'h0000, 16'h0000}
+        '{CHIP_ID,           "CHIP_ID",           CHIP_ID_VALUE, 16'h0000},
+        '{CONTROL,           "CONTROL",           16'h0000,      16'h0000},
+        '{MIN_MODULATION,    "MIN_MODULATION",    16'd16,        16'h03FF},
+        '{AGREE_TOLERANCE,   "AGREE_TOLERANCE",   16'd64,        16'hFFFF},
+        '{SAT_LEVEL,         "SAT_LEVEL",         16'd1020,      16'h03FF},
+        '{CONFIG,            "CONFIG",            16'h0000,      16'h0000},
+        '{FUSION,            "FUSION",            16'h0000,      16'h0001},
+        '{STATUS,            "STATUS",            16'h0000,      16'h0000},
+        '{ERRORS,            "ERRORS",            16'h0000,      16'h0000},
+        '{FRAME_ERROR_COUNT, "FRAME_ERROR_COUNT", 16'h0000,      16'h0000},
+        '{DROP_COUNT,        "DROP_COUNT",        16'h0000,      16'h0000},
+        '{WINDOW_COUNT,      "WINDOW_COUNT",      16'h0000,      16'h0000},
+        '{BIST_FAIL,         "BIST_FAIL",         16'h0000,      16'h0000},
+        '{PASS_CYCLES,       "PASS_CYCLES",       16'h0000,      16'h0000},
+        '{RESULT_PEAK,       "RESULT_PEAK",       16'h0000,      16'h0000}
     };
 
     logic [15:0] register_expected [128];
@@ -1231,9 +1342,11 @@ module laager_tb;
         write_register(MIN_MODULATION, 16'h0155);
         write_register(AGREE_TOLERANCE, 16'h3C3C);
         write_register(SAT_LEVEL, 16'h02AA);
+        write_register(FUSION, 16'h0001);
         register_expected[MIN_MODULATION] = 16'h0155;
         register_expected[AGREE_TOLERANCE] = 16'h3C3C;
         register_expected[SAT_LEVEL] = 16'h02AA;
+        register_expected[FUSION] = 16'h0001;
         for (int address = 0; address < 128; address++)
             if (register_index(7'(address)) < 0 || register_map[register_index(7'(address))].field == 16'h0000)
                 write_register(7'(address), address == CONTROL ? 16'hFFF0 : ALL);
@@ -1251,8 +1364,10 @@ module laager_tb;
         ring_pass_through(4'd1, 1'b0, AGREE_TOLERANCE, 16'h0001);
         ring_pass_through(4'd15, 1'b1, CHIP_ID, 16'h0F0F);
         ring_pass_through(4'd5, 1'b1, MIN_MODULATION, 16'h0000);
+        ring_pass_through(4'd2, 1'b0, FUSION, 16'h0000);
         expect_register(MIN_MODULATION, 16'h03FF, ALL, "after frames for other chips");
         expect_register(AGREE_TOLERANCE, 16'hBEEF, ALL, "after frames for other chips");
+        expect_register(FUSION, 16'h0001, ALL, "after frames for other chips");
 
         // Bad parity: not taken, sent on with bad parity
         u_ring.access(4'd0, 1'b0, MIN_MODULATION, 16'h0155, 1'b1, 1'b1, returned);
@@ -1262,7 +1377,7 @@ module laager_tb;
             fail($sformatf("write with bad parity returned %s, expected %s",
                            u_ring.describe(returned), u_ring.describe(expected)));
         u_ring.access(4'd0, 1'b1, CHIP_ID, 16'h0000, 1'b1, 1'b1, returned);
-        expected = u_ring.frame(4'd15, 1'b1, CHIP_ID, 16'h51D0);
+        expected = u_ring.frame(4'd15, 1'b1, CHIP_ID, CHIP_ID_VALUE);
         expected[29] = !expected[29];
         if (returned !== expected)
             fail($sformatf("read with bad parity returned %s, expected %s",
@@ -1304,6 +1419,26 @@ module laager_tb;
         expect_register(MIN_MODULATION, 16'h0055, ALL, "write before the overrun");
         expect_register(AGREE_TOLERANCE, 16'h0022, ALL, "write that overran");
 
+        // The same for FUSION, as the write that overruns and as the one before
+        command(CLEAR_ERRORS);
+        expect_register(ERRORS, 16'h0000, ALL, "CLEAR_ERRORS after an overrun");
+        core_clock_stopped = 1'b1;
+        write_register(FUSION, 16'h0000);
+        write_register(FUSION, 16'h0001);
+        core_clock_stopped = 1'b0;
+        #(2000.0);
+        expect_register(ERRORS, RING_OVERRUN, ALL, "FUSION write during a crossing");
+        expect_register(FUSION, 16'h0000, ALL, "FUSION write that overran");
+        command(CLEAR_ERRORS);
+        core_clock_stopped = 1'b1;
+        write_register(FUSION, 16'h0001);
+        write_register(MIN_MODULATION, 16'h0044);
+        core_clock_stopped = 1'b0;
+        #(2000.0);
+        expect_register(ERRORS, RING_OVERRUN, ALL, "write during a FUSION crossing");
+        expect_register(FUSION, 16'h0001, ALL, "FUSION write before the overrun");
+        expect_register(MIN_MODULATION, 16'h0055, ALL, "write that overran a FUSION write");
+
         // rst_n in a frame for another chip: ring_out idle during reset, the
         // frame leaves without its stop bit and the rest of it is ignored
         fork
@@ -1338,6 +1473,7 @@ module laager_tb;
             fail("a frame inside the guard after reset was sent on");
         expect_register(MIN_MODULATION, 16'd16, ALL, "writes cut by rst_n or inside the guard");
         expect_register(SAT_LEVEL, 16'd1020, ALL, "reset value after rst_n");
+        expect_register(FUSION, 16'h0000, ALL, "reset value after rst_n");
 
         // A frame one bit before the end of the guard is ignored, and one
         // right after the guard that follows it is taken
@@ -1362,15 +1498,20 @@ module laager_tb;
         logic [15:0] value;
 
         write_parameters(1);
+        write_register(FUSION, 16'h0001);
         #(1000.0);
 
-        // rst_n in mid-sequence, then a start at the first edge after reset
-        // and a ring frame right after the guard
+        // rst_n in mid-sequence, and while a FUSION write is still crossing
+        // into the core, 150 ns after its stop bit. Then a start at the first
+        // edge after reset, decoded with REJECT back at 0 in the core, and a
+        // ring frame right after the guard.
         start_after_frame(START_GAP);
         fork
             u_pixel.send_frames(1, 0, FRAMES);
             begin
-                #(5.5 * 10420.0);
+                #(5.5 * 10420.0 - 2000.0);
+                u_ring.send(u_ring.frame(4'd0, 1'b0, FUSION, 16'h0001), 1'b1);
+                #(145.0);
                 u_pixel.stop();
                 pulse_reset(100.0, 1'b1);
             end
@@ -1383,6 +1524,7 @@ module laager_tb;
             begin
                 write_register(MIN_MODULATION, 16'h01FF);
                 expect_register(MIN_MODULATION, 16'h01FF, ALL, "ring frame right after the guard");
+                expect_register(FUSION, 16'h0000, ALL, "FUSION after rst_n cut its write");
                 write_parameters(1);
             end
         join
@@ -1788,9 +1930,9 @@ module laager_tb;
         ring_phase = $floor(random_real(0.3, 50.0) * 1000.0) / 1000.0;
 
         case (test_name)
-            "sustained", "frames", "lost_frame", "stale_words", "params", "reset_traffic", "reset_min", "ring":
+            "sustained", "frames", "lost_frame", "stale_words", "bist", "reset_traffic", "reset_min", "ring":
                 watchdog_ns = 2.0e6;
-            "restart", "reset_crossing":
+            "restart", "params", "reset_crossing":
                 watchdog_ns = 2.5e6;
             "ready_random":
                 watchdog_ns = 3.0e6;

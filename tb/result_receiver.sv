@@ -10,7 +10,7 @@ module result_receiver
     output logic        res_ready
 );
 
-    localparam int CASES = 4;
+    localparam int CASES = 5;
     localparam int PAIRS = 1024;
 
     // Ready latency of the specification

@@ -238,6 +238,52 @@ def test_fusion_rules():
     assert fuse(projector(65535), projector(0), 65535) == (3, 32767)
 
 
+# Rows of the fusion table of release 1.1, each with REJECT 0 and 1
+FUSION_ROWS = (
+    # A, B, AGREE_TOLERANCE, result with REJECT 0, result with REJECT 1
+    (projector(1000), projector(1064), 64, (3, 1032), (3, 1032)),
+    (projector(1064), projector(1000), 64, (3, 1032), (3, 1032)),
+    (projector(1000), projector(1001), 64, (3, 1000), (3, 1000)),
+    (projector(500), projector(500), 0, (3, 500), (3, 500)),
+    (projector(1000, 300), projector(1065, 200), 64, (1, 1000), (0, 0)),
+    (projector(1000, 200), projector(1065, 300), 64, (2, 1065), (0, 0)),
+    (projector(1065, 300), projector(1000, 300), 64, (1, 1065), (0, 0)),
+    (projector(500, 200), projector(501, 100), 0, (1, 500), (0, 0)),
+    (projector(0, 40), projector(65535, 900), 65534, (2, 65535), (0, 0)),
+    (projector(1000), projector(5000, valid=False), 64, (1, 1000), (1, 1000)),
+    (projector(1000, valid=False), projector(5000), 64, (2, 5000), (2, 5000)),
+    (projector(1000, valid=False), projector(1000, valid=False), 64, (0, 0), (0, 0)),
+)
+
+
+@pytest.mark.parametrize("a, b, tolerance, with_reject_0, with_reject_1", FUSION_ROWS)
+def test_fusion_table_with_reject(a, b, tolerance, with_reject_0, with_reject_1):
+    assert fuse(a, b, tolerance) == with_reject_0
+    assert fuse(a, b, tolerance, 0) == with_reject_0
+    assert fuse(a, b, tolerance, 1) == with_reject_1
+
+
+def test_agreement_boundary_is_exactly_the_tolerance():
+    # A difference of exactly AGREE_TOLERANCE is averaged with either REJECT,
+    # one step more is kept with REJECT 0 and rejected with REJECT 1
+    for tolerance in (0, 1, 16, 64, 1000, 65534):
+        for direction in (1, -1):
+            a = projector(20000, 300)
+            b = projector(20000 + direction * tolerance, 200)
+            over = projector(20000 + direction * (tolerance + 1), 200)
+            average = (a.phase + b.phase) // 2
+            assert fuse(a, b, tolerance, 0) == (3, average), (tolerance, direction)
+            assert fuse(a, b, tolerance, 1) == (3, average), (tolerance, direction)
+            assert fuse(a, over, tolerance, 0) == (1, 20000), (tolerance, direction)
+            assert fuse(a, over, tolerance, 1) == (0, 0), (tolerance, direction)
+
+
+def test_rejected_pixel_looks_like_no_valid_projector():
+    rejected = result_word(*fuse(projector(1000), projector(2000), 64, 1))
+    neither = result_word(*fuse(projector(1000, valid=False), projector(2000, valid=False), 64, 1))
+    assert rejected == neither == 0
+
+
 def test_result_packing():
     assert result_word(3, 0x1234) == 0x31234
     assert pair_word(result_word(3, 0x1234), result_word(2, 0xABCD)) == 0xA_AF37_1234
@@ -282,8 +328,13 @@ def test_every_decode_path_in_every_case(scenes):
             assert sources[source] >= 200, (case, sources)
         for reason in ("saturated", "modulation", "k=-1", "k=256"):
             assert reasons[reason] >= 200, (case, reasons)
-        assert fusion["apart, A stronger"] and fusion["apart, B stronger"], (case, fusion)
-        assert fusion["apart, tie, A kept"], (case, fusion)
+        if parameters[3]:
+            assert fusion["apart, rejected"] >= 100, (case, fusion)
+            assert not fusion["apart, A stronger"] and not fusion["apart, B stronger"], (case, fusion)
+        else:
+            assert fusion["apart, A stronger"] and fusion["apart, B stronger"], (case, fusion)
+            assert fusion["apart, tie, A kept"], (case, fusion)
+            assert not fusion["apart, rejected"], (case, fusion)
         assert periods == PERIODS, case
 
         # A whole sequence leaves every count at 15
@@ -295,6 +346,53 @@ def test_changed_parameters_change_the_window(scenes):
     default = run_sequence(frames, *make_cases.DEFAULT_PARAMETERS)
     strict = run_sequence(frames, *make_cases.STRICT_PARAMETERS)
     assert len(make_cases.mismatches(default, strict)) >= 100
+
+
+def test_reject_changes_only_disagreeing_pixels(scenes):
+    # REJECT 1 turns exactly the pixels whose two valid projectors disagree
+    # into result 0, and leaves every other result as with REJECT 0
+    for name in make_cases.SCENES:
+        frames = scenes[name].frames
+        for parameters in (make_cases.DEFAULT_PARAMETERS, make_cases.STRICT_PARAMETERS):
+            min_modulation, agree_tolerance, sat_level, _ = parameters
+            decodes_a, decodes_b = projector_decodes(frames, min_modulation, sat_level)
+            kept = run_sequence(frames, min_modulation, agree_tolerance, sat_level, 0)
+            rejected = run_sequence(frames, min_modulation, agree_tolerance, sat_level, 1)
+            changed = 0
+            for pixel, (a, b) in enumerate(zip(decodes_a, decodes_b)):
+                pair, half = divmod(pixel, 2)
+                before = (kept[pair] >> (18 * half)) & 0x3FFFF
+                after = (rejected[pair] >> (18 * half)) & 0x3FFFF
+                if a.valid and b.valid and abs(a.phase - b.phase) > agree_tolerance:
+                    assert before >> 16 in (1, 2) and after == 0, (name, pixel)
+                    changed += 1
+                else:
+                    assert after == before, (name, pixel)
+            assert changed >= 100, (name, parameters)
+
+
+def test_reject_case_has_boundary_pixels_in_both_phases(scenes):
+    # Exactly AGREE_TOLERANCE apart is averaged, one step more is rejected,
+    # in even and odd pixels, so both halves of a pair and both decode lanes see each
+    for case, scene, parameters in make_cases.CASES:
+        if not parameters[3]:
+            continue
+        counts = make_cases.tolerance_pixels(scenes[scene].frames, parameters)
+        for parity in (0, 1):
+            assert counts[0, parity, 3] >= 2, (case, parity, counts)
+            assert counts[1, parity, 0] >= 2, (case, parity, counts)
+        assert sum(count for (step, _, source), count in counts.items()
+                   if (step, source) not in ((0, 3), (1, 0))) == 0, (case, counts)
+
+
+def test_reject_zero_keeps_release_1_0_vectors(scenes):
+    # The cases of release 1.0 hold FUSION 0 and their results are those of
+    # the fusion without REJECT
+    for case, scene, parameters in make_cases.CASES:
+        if parameters[3]:
+            continue
+        stored = make_cases.read_hex(CASES / f"{case}.res.hex")
+        assert run_sequence(scenes[scene].frames, *parameters[:3]) == stored, case
 
 
 # Stored vectors

@@ -127,4 +127,8 @@ wanted abort_in_select && copy abort_in_select mbist.sv \
 wanted agree_reset && copy agree_reset regs.sv \
     "RESET_AGREE_TOLERANCE = 16'd64;" "RESET_AGREE_TOLERANCE = 16'd65;" ring
 
+# Decode lanes that take the sequencer's parameters in every cycle
+wanted lane_parameters && copy lane_parameters dec_lane.sv \
+    "end else if (load_parameters) begin" "end else if (1'b1) begin" params
+
 exit $status

@@ -3,7 +3,7 @@
 
 module dec_lane_tb;
 
-    localparam int BATCHES = 4;
+    localparam int BATCHES = 6;
     localparam int ITEMS = 1500;
     localparam int TOTAL = BATCHES * ITEMS;
     localparam int ISSUE_DELAY = 3;
@@ -17,6 +17,7 @@ module dec_lane_tb;
     logic        load_parameters;
     logic [9:0]  min_modulation;
     logic [15:0] agree_tolerance;
+    logic        fusion_reject;
     logic [59:11] word_a_even;
     logic [59:11] word_a_odd;
     logic [59:11] word_b_even;
@@ -27,7 +28,7 @@ module dec_lane_tb;
     logic [63:0] words_a [TOTAL];
     logic [63:0] words_b [TOTAL];
     logic [19:0] results [TOTAL];
-    logic [15:0] parameters [2 * BATCHES];
+    logic [15:0] parameters [3 * BATCHES];
 
     int          issued;
     int          received;
@@ -47,6 +48,7 @@ module dec_lane_tb;
         .load_parameters (load_parameters),
         .min_modulation  (min_modulation),
         .agree_tolerance (agree_tolerance),
+        .fusion_reject   (fusion_reject),
         .word_a_even     (word_a_even),
         .word_a_odd      (word_a_odd),
         .word_b_even     (word_b_even),
@@ -126,6 +128,7 @@ module dec_lane_tb;
         load_parameters = 1'b0;
         min_modulation = '0;
         agree_tolerance = '0;
+        fusion_reject = 1'b0;
         repeat (3) @(posedge clock);
         #1;
         reset_n = 1'b1;
@@ -134,13 +137,15 @@ module dec_lane_tb;
         for (int batch = 0; batch < BATCHES; batch++) begin
             // New parameters once the lane has drained; the inputs change again
             // right after the load to show that the lane keeps its copy
-            min_modulation  = parameters[2 * batch][9:0];
-            agree_tolerance = parameters[2 * batch + 1];
+            min_modulation  = parameters[3 * batch][9:0];
+            agree_tolerance = parameters[3 * batch + 1];
+            fusion_reject   = parameters[3 * batch + 2][0];
             load_parameters = 1'b1;
             step();
             load_parameters = 1'b0;
             min_modulation  = 10'($urandom);
             agree_tolerance = 16'($urandom);
+            fusion_reject   = !fusion_reject;
 
             for (int item = 0; item < ITEMS; item++) begin
                 issue_valid  = 1'b1;

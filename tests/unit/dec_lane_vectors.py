@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 import laager_model as model  # noqa: E402
 
-BATCHES = 4
+BATCHES = 6
 ITEMS = 1500
 
 parser = argparse.ArgumentParser()
@@ -64,11 +64,13 @@ def state_word(min_modulation, like=None):
     })
 
 
-parameters = [(16, 64), (0, 0), (1023, 65535), (random.getrandbits(10), random.getrandbits(16))]
+# MIN_MODULATION, AGREE_TOLERANCE, FUSION.REJECT
+parameters = [(16, 64, 0), (0, 0, 0), (1023, 65535, 0), (random.getrandbits(10), random.getrandbits(16), 0),
+              (16, 64, 1), (0, 0, 1)]
 words_a = []
 words_b = []
 results = []
-for min_modulation, agree_tolerance in parameters:
+for min_modulation, agree_tolerance, reject in parameters:
     for _ in range(ITEMS):
         word_a = state_word(min_modulation)
         word_b = state_word(min_modulation, like=word_a)
@@ -78,9 +80,9 @@ for min_modulation, agree_tolerance in parameters:
         b = model.decode_word(word_b, min_modulation)
         words_a.append(word_a)
         words_b.append(word_b)
-        results.append(model.result_word(*model.fuse(a, b, agree_tolerance)))
+        results.append(model.result_word(*model.fuse(a, b, agree_tolerance, reject)))
 
-(args.out / "parameters.hex").write_text("".join(f"{m:03x}\n{t:04x}\n" for m, t in parameters))
+(args.out / "parameters.hex").write_text("".join(f"{m:03x}\n{t:04x}\n{r:04x}\n" for m, t, r in parameters))
 (args.out / "words_a.hex").write_text("".join(f"{w:016x}\n" for w in words_a))
 (args.out / "words_b.hex").write_text("".join(f"{w:016x}\n" for w in words_b))
 (args.out / "results.hex").write_text("".join(f"{r:05x}\n" for r in results))

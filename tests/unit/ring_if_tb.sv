@@ -7,6 +7,7 @@
 module ring_if_tb;
 
     localparam int CHIPS = 2;
+    localparam logic [15:0] CHIP_ID_VALUE = 16'h51D2;
 
     // Clocks
     logic ring_clock = 1'b0;
@@ -301,8 +302,8 @@ module ring_if_tb;
         #1;
 
         // Reset values and the register map
-        check_register(0, 7'h00, 16'h51D0);
-        check_register(1, 7'h00, 16'h51D0);
+        check_register(0, 7'h00, CHIP_ID_VALUE);
+        check_register(1, 7'h00, CHIP_ID_VALUE);
         check_register(0, 7'h01, 16'h0000);
         check_register(0, 7'h02, 16'd16);
         check_register(0, 7'h03, 16'd64);
@@ -347,7 +348,7 @@ module ring_if_tb;
         write_register(0, 7'h05, 16'h1234);
         write_register(0, 7'h08, 16'h1234);
         settle();
-        check_register(0, 7'h00, 16'h51D0);
+        check_register(0, 7'h00, CHIP_ID_VALUE);
         check_register(0, 7'h05, 16'h0A02);
         check_register(0, 7'h08, 16'h0000);
 
@@ -372,7 +373,7 @@ module ring_if_tb;
         transfer(frame, with_hop(frame, 4'd15), "write with a flipped data bit");
         frame = make_frame(4'd0, 1'b1, 7'h00, 16'h0000);
         frame[29] = !frame[29];
-        transfer(frame, with_data(with_hop(frame, 4'd14), 16'h51D0), "read with bad parity");
+        transfer(frame, with_data(with_hop(frame, 4'd14), CHIP_ID_VALUE), "read with bad parity");
 
         // A missing stop bit rejects the frame
         frame = make_frame(4'd0, 1'b0, 7'h03, 16'h8888);

@@ -26,7 +26,7 @@ lint res_fifo_160 --top-module res_fifo -GDEPTH=160 rtl/res_fifo.sv $fifo sim/ki
 lint res_fifo_16 --top-module res_fifo -GDEPTH=16 rtl/res_fifo.sv $fifo sim/kit_cells.sv
 lint res_tx --top-module res_tx rtl/res_tx.sv rtl/synchronizer.sv
 lint ring_if --top-module ring_if rtl/ring_if.sv
-lint regs --top-module regs rtl/regs.sv rtl/synchronizer.sv
+lint regs --top-module regs rtl/regs.sv rtl/chip_id.sv rtl/synchronizer.sv sim/kit_cells.sv
 lint laager_chip --top-module laager_chip rtl/*.sv sim/kit_cells.sv "$kit/sg13g2_io.v" \
     "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$kit_sram"
 
@@ -50,6 +50,7 @@ run res_fifo_tb-160 "1 2 3 4" -GDEPTH=160 tests/unit/res_fifo_tb.sv rtl/res_fifo
 run res_fifo_tb-16 "1 2 3 4" -GDEPTH=16 tests/unit/res_fifo_tb.sv rtl/res_fifo.sv $fifo sim/kit_cells.sv
 run pix_rx_tb "1 2 3 4 5 6" tests/unit/pix_rx_tb.sv rtl/pix_rx.sv rtl/reset_sync.sv $fifo sim/kit_cells.sv
 run res_tx_tb "1 2 3 4" tests/unit/res_tx_tb.sv rtl/res_tx.sv rtl/res_fifo.sv rtl/reset_sync.sv $fifo sim/kit_cells.sv
-run ring_if_tb "1 2 3" tests/unit/ring_if_tb.sv rtl/ring_if.sv rtl/regs.sv rtl/reset_sync.sv rtl/synchronizer.sv
+run ring_if_tb "1 2 3" tests/unit/ring_if_tb.sv rtl/ring_if.sv rtl/regs.sv rtl/chip_id.sv rtl/reset_sync.sv rtl/synchronizer.sv \
+    sim/kit_cells.sv
 
 exit $status
