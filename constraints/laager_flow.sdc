@@ -50,3 +50,14 @@ set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks res_clk]
 # path, missed the budget by 0.026 ns behind a register driving 336 fF. The
 # bound names the clock, since scan replacement renames the registers.
 set_max_delay -ignore_clock_latency 11.0 -from [get_clocks pix_clk] -to $result_outputs
+
+# Data transitions, once the tree is built. The slow Liberty characterizes
+# input transitions from 0.019 to 2.507 ns, its max_transition, in steps that
+# double each time, so the last step alone spans 1.24 ns. The bound is the
+# index below it (1.263 ns), and repair keeps SLEW_MARGIN under that. Release
+# 1.0 left a 1.72 ns edge on its worst path. Placement keeps the Liberty's
+# limit: the bound added 270 buffers there (3,956 um2, 0.19% of the free
+# core), which the utilization rule has no room for.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_max_transition 1.263 [current_design]
+}

@@ -257,25 +257,25 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
        grid points the nearest leaf with room is gated, for example a clone
        of a result buffer entry's gate that opens once in 160 pairs. A
        sequencer copy of ``REJECT`` hooked there would almost never load.
-       With its clock tied low the spare register is also an unclocked
-       register pin for the timing checks.
      - high
-     - The spare register is a sink of the core clock tree from the tree
-       stage, on an ungated leaf, with ``RESET_B`` and ``D`` tied low. A
-       change in an ungated core register uses it as it is. A change in a
-       gated branch or another domain moves ``CLK`` to a leaf of that gate or
-       domain with room under the fanout limit.
-     - The ``spare_cells`` check (each spare register on an ungated core
-       leaf), sign-off's ``clocks`` and ``constrained`` checks
+     - A change hooks the spare register's ``CLK`` to a leaf under the same
+       clock gate as the registers that it extends, or to an ungated leaf
+       for an ungated register, with room under the fanout limit, and never
+       to the nearest leaf as such. The ``spare_cells`` check gives the
+       distance from each spare register to the nearest ungated core leaf
+       with room.
+     - ``spare_cells`` (the figure is in the run record); specification text
+       for the gated case
    * - R27, utilization with spares (revision 2.0)
      - 52.5% of the free area is 1,114,779 um2. 1.0 placed 1,104,019 um2,
        2.0's RTL synthesizes to about 6,000 um2 more logic without buffers,
        and 41 spare groups take 7,290 um2, which gives about 52.6%. The
        utilization rule would round to 53%.
      - high
-     - The plan gives a budget from 2.0's own placed area. Placement ends
-       with an area recovery on paths with slack, and the strips beside the
-       SRAMs get a group only where a register lies beyond the bands' reach.
+     - The plan gives a budget from 2.0's own placed area. The reach becomes
+       350 um, placement ends with an area recovery on paths with slack, and
+       the strips beside the SRAMs get a group only where a register lies
+       beyond the bands' reach.
      - ``utilization`` on 2.0's ``3_place.odb``, with the placed area before
        and after the spares in the flow log
    * - R28, spare capacity by the register file (revision 2.0)
@@ -324,9 +324,10 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
        every spare tied and open, so it would fail on the plan's own 0x51D3
        example and on any change that uses a spare.
      - low
-     - The check reads the ``CHIP_ID`` value through the ties against the
-       specified value, with every tie within the fanout limit, and holds
-       only the spares not listed as used to the tie and open rules.
+     - The check holds every ``CHIP_ID`` tie to the fanout limit and counts
+       the read-logic inputs on ties of each value against the specified
+       value, and it holds only the spares not listed as used
+       (``--used``) to the tie and open rules.
      - ``spare_cells`` and its bad input
    * - R33, strips that get a group (revision 2.0)
      - The plan gave a group to a strip beside the SRAMs where a register

@@ -977,14 +977,14 @@ The inputs of the NAND, AND-OR and OR-AND gates are tied high and the others
 low, which leaves a free load on a tie of each value for a constant that a
 change takes.
 
-The spare register is a sink of the core clock tree. The flow connects its
-``CLK`` to ``core_clk`` before the tree stage, so the tree builder hangs it on
-an ungated leaf like any other register, and ties ``RESET_B`` and ``D`` low.
-It is held in reset with ``Q`` at 0, so it gives no unknown in the four-state
-reset check, and it is no unclocked register for the timing checks. It is a
-plain flip-flop in no scan chain, because a metal-only change would not stitch
-a chain again. The floorplan rules and the scan flush count the registers
-outside the chains, so a used spare register shows there as one more.
+The spare register has ``CLK``, ``RESET_B`` and ``D`` tied low. It is held in
+reset with ``Q`` at 0, so it gives no unknown in the four-state reset check.
+It is a plain flip-flop in no scan chain, because a metal-only change would
+not stitch a chain again. The floorplan rules and the scan flush count the
+registers outside the chains, so a used spare register shows there as one
+more. The flow's own check of unclocked registers passes over the spare
+registers' clock pins by name, and sign-off's ``constrained`` check passes
+with them.
 
 Most of the core's leaves sit behind a clock gate (2,036 of 2,184 in 1.0), and
 a register hooked to a gated leaf loads only when that gate opens. A change
@@ -999,16 +999,18 @@ receiver's reset where the register must also clear at ``RESTART``.
 
 ``flow/spares.tcl`` creates the groups after global placement, from the
 ``POST_GLOBAL_PLACE`` hook after scan stitching. A group's cells take legal
-sites in three placement rows round its grid point, and detailed placement
-legalises the other cells round them. Every spare gate and tie is
-``dont_touch``, so no later stage removes, resizes or reconnects them. The
-spare register can't be, since the tree builder stops on a ``dont_touch``
-sink, and no repair removes or resizes a register whose output is open.
+sites in three placement rows round its grid point and are fixed there, and
+detailed placement legalises the other cells round them. Every spare,
+register included, is ``dont_touch``, so no later stage removes, resizes or
+reconnects it. The tree builder is not stopped by the spare registers, since
+their clock pins are on no clock net.
 
 We set the number of groups by reach. Every core register must have a spare
-of each type within 250 um, Manhattan distance, which is also the span of a
-clock-gate cluster. Since each group holds every type, that is the distance
-from each register to its nearest group. The grid is laid out for 240 um from
+of each type within 350 um, Manhattan distance. Since each group holds every
+type, that is the distance from each register to its nearest group. A wire of
+350 um on Metal2 or Metal3 adds about 0.1 ns at the slow corner, and the reach
+is what the utilization leaves room for (below). 250 um would take 40 groups,
+7,110 um2, which 2.0's package can't hold. The grid is laid out for 340 um from
 a group's centre, which leaves 10 um for the group's own extent. The channels
 and the central band carry it across their full width, spine included:
 
@@ -1021,27 +1023,26 @@ and the central band carry it across their full width, spine included:
      - farthest point from a group's centre
    * - channel 0, channel 1
      - 1,779.84 x 300 um each
-     - one row of 10 along the middle, 178 um apart
-     - 150 + 89 = 239 um
+     - one row of 5 along the middle, 356 um apart
+     - 150 + 178 = 328 um
    * - central band
      - 1,779.84 x 514 um
-     - two rows of 8, 257 um apart, 222 um apart in a row
-     - 128 + 111 = 239 um
+     - two staggered rows of 4 and 5, 445 um apart in a row
+     - at most 340 um, by the grid's construction
 
 A strip beside an SRAM row, in the spine or between an SRAM and the core
 edge, gets a group of its own only where it holds a register beyond the reach
 of the bands' groups. A strip is at most 80 x 211 um with its halos, so one
-group reaches all of it. In 1.0's placement (``route-7``) four strips held
-such registers, the four edge strips beside the two middle rows, with the
-pixel receiver and the register file on the west and the result buffer on the
-east, which gives 20 + 16 + 4 = 40 groups. The count in 2.0 is a result of
-its own placement and goes in ``runs/``.
+group reaches all of it. In 2.0's trial placement four strips held such
+registers, which gives 10 + 9 + 4 = 23 groups. The count is a result of each
+placement and goes in ``runs/``.
 
 A group's logic cells take 39.36 um of a row (148.8 um2), and four ties add
-29.0 um2, so 40 groups take about 7,110 um2, 0.33% of the 2,123,388 um2 of
+29.0 um2, so 23 groups take about 4,090 um2, 0.19% of the 2,123,388 um2 of
 free core area. The spares count in the placement-stage utilization, which
 must still round to 52%, that is stay below 52.5% or 1,114,779 um2. The room
-is small, so the budget is kept from 2.0's own figures:
+is small, so the budget is kept from 2.0's own figures (the trial placement
+``dev-1`` of 2.0's RTL):
 
 .. list-table::
    :header-rows: 1
@@ -1050,21 +1051,20 @@ is small, so the budget is kept from 2.0's own figures:
      - um2
    * - 1.0 placed (``route-7``, ``3_place.odb``)
      - 1,104,019
-   * - 2.0's RTL (release 1.1's function, the write selects and the ready
-       flag, the ``CHIP_ID`` ties), synthesized logic without buffers, and
-       the scan flops of its 31 new registers
-     - about +6,000
-   * - 40 spare groups
-     - about +7,110
-   * - sum, before recovery
-     - about 1,117,100 (52.6%)
+   * - 2.0 after global placement and scan, before the spares
+     - 1,111,313
+   * - 23 spare groups
+     - +4,090
+   * - after the placement repair
+     - 1,116,237 (52.57%)
    * - area recovered at placement
-     - at least 2,400 needed
+     - -3,014
 
 Placement therefore ends with an area recovery (``repair_timing
 -recover_power``) that downsizes cells on paths with setup slack to spare,
 after the repair for setup. On 1.0's placed database it recovered about
-2,600 um2 for 0.04 ns of the worst slack at placement. The flow log gives the
+2,600 um2 for 0.04 ns of the worst slack at placement, and in 2.0's trial
+placement 3,014 um2. The flow log gives the
 placed area before and after the spares and after the recovery, and
 ``utilization`` judges the result on ``3_place.odb``. Buffers for the nets
 that cross an SRAM row are added after global routing, so they don't count
@@ -1082,7 +1082,7 @@ The project's own checks gain one script for this:
        ``dont_touch``, every spare register clocked from an ungated core leaf
        with ``RESET_B`` and ``D`` tied low, inputs tied within the fanout limit
        and outputs open for the spares that no change has used, the farthest
-       core register from a spare of each type against 250 um, and the
+       core register from a spare of each type against 350 um, and the
        ``CHIP_ID`` value read through the 16 ties against the specified value,
        each tie ``dont_touch`` and within the fanout limit
 
@@ -1119,10 +1119,11 @@ on a die with these spares, its parts would have found these cells:
 
 The first four parts are 29 cells around the register file, the sequencer and
 lane 0, with about 42 two-input gates once the wider terms are split, four XOR
-and three muxes in the register file's part alone. Within 250 um of that
-cluster lie only two groups, with 18 two-input gates, two XOR and two muxes,
-so the change would take the spares of about five groups, out to about
-450 um. Reach is therefore the rule for a single term near any register, not
+and three muxes in the register file's part alone. A group holds two NAND,
+two NOR, an AND-OR and an OR-AND gate besides its XOR and mux, so the 42 gates
+would take the spares of about seven groups, where the register file has one
+or two groups within reach. Reach is
+therefore the rule for a single term near any register, not
 for a whole function. The result kill does not fit at all, because it puts a
 gate on every bit of a bus, and each lane would need about 40 spare gates
 beside it. A change of that kind needs a narrower point in the netlist, such

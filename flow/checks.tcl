@@ -22,7 +22,9 @@ proc check_flow_constraints { stage } {
     foreach line $lines {
         if {$line eq ""} continue
         puts $line
-        if {[string match "  *" $line] && [string trim $line] ni $clock_sources} {
+        # Spare registers have their clock tied low until a change uses them
+        if {[string match "  *" $line] && [string trim $line] ni $clock_sources
+            && ![regexp {^spare_\d+_flop_\d+/CLK$} [string trim $line]]} {
             incr misses
         }
     }

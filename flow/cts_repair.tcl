@@ -1,6 +1,7 @@
 # Timing repair after the tree, at both corners
 
 source flow/checks.tcl
+source flow/detour_buffers.tcl
 
 # The SDC again, now with the tree built and its clocks propagated
 set ::clock_tree_built 1
@@ -215,7 +216,14 @@ estimate_parasitics -placement
 
 # The clock gates' clones share their enable nets, which the tree left
 # unbuffered: one nor2_1 drove eleven clones with a 3.8 ns edge in run3
+set held [delay_cell_nets]
+if {$held ne ""} {
+    set_dont_touch $held
+}
 repair_design_helper
+if {$held ne ""} {
+    unset_dont_touch $held
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -255,6 +263,7 @@ estimate_parasitics -placement
 
 check_flow_constraints "after the clock tree"
 check_supplies cts
+report_detours "after the clock tree"
 
 # The trunk from the corner pad to the tree's first branch
 source flow/clock_trunk.tcl

@@ -1,12 +1,55 @@
 # ECO on the routed database with sign-off's parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
 source flow/checks.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+# Timing as sign-off binds it. Each mode of signoff/laager.toml at each
+# corner of the flow is a mode of its own with one scene. On the flow's SDC,
+# whose test_mode is free, core_clk reaches the pixel side through the test
+# clock mux at the functional period, and release 1.0's ECO reported -0.259 ns
+# on u_core.u_res_fifo.read_data[17], a path that exists only in shift at
+# 40 ns. With both corners in one mode, res_clk, generated on its output port,
+# took the slow corner's latency at fast as well (-2.96 ns of output hold on
+# route-7's final database, which sign-off met by 0.046 ns).
+foreach corner $::env(CORNERS) {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty $file
+    }
+}
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
-read_sdc $::env(LAAGER_SDC)
-set_propagated_clock [all_clocks]
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+set ::eco_scenes {}
+foreach {mode sdc} {func constraints/laager_func.sdc shift constraints/laager_shift.sdc} {
+    foreach corner $::env(CORNERS) {
+        set scene ${mode}_$corner
+        set_mode $scene
+        define_scene $scene -mode $scene -liberty $::env([string toupper $corner]_LIB_FILES)
+        # read_sdc -mode does not switch to a mode that has a scene already
+        sta::set_cmd_scene $scene
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+        lappend ::eco_scenes $scene
+    }
+}
+
+# SDC commands of the ECO go to every mode
+proc eco_each_mode { script } {
+    foreach scene $::eco_scenes {
+        sta::set_cmd_scene $scene
+        uplevel 1 $script
+    }
+}
+
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 # Placement estimates first, then sign-off's own extraction of this database,
 # one SPEF per corner. Every net keeps its extracted wires until the repair
@@ -16,21 +59,23 @@ set_propagated_clock [all_clocks]
 # enable wire, which left setup 0.49 ns worse than before the ECO.
 proc eco_read_parasitics {} {
     estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
+    foreach scene $::eco_scenes {
+        set corner [lindex [split $scene _] end]
         set spef [glob -nocomplain $::env(LAAGER_ECO_PARASITICS)/${corner}_*.spef]
         if {[llength $spef] != 1} {
             utl::error FLW 191 "No single sign-off SPEF for corner $corner in $::env(LAAGER_ECO_PARASITICS)"
         }
-        read_spef -corner $corner $spef
+        read_spef -corner $scene $spef
     }
 }
 eco_read_parasitics
 
 proc eco_report { label } {
-    foreach corner $::env(CORNERS) {
-        puts [format "ECO %s %s: setup %.3f ns (%.2f ns in all), hold %.3f ns (%.2f ns in all)" $label $corner \
-            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    foreach scene $::eco_scenes {
+        puts [format "ECO %s %s: setup %.3f ns (%.2f ns in all), hold %.3f ns (%.2f ns in all)" $label \
+            [string map {_ " "} $scene] \
+            [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+            [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 }
@@ -63,6 +108,42 @@ foreach net [$block getNets] {
     set routed_pins([$net getName]) [connections $net]
 }
 
+# Signal nets on TopMetal1, which only the clock trunk may use
+set top_layer [[[ord::get_db] getTech] findLayer TopMetal1]
+proc on_layer { net layer } {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+            && [$decoder getLayer] eq $layer} {
+            return 1
+        }
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getTopLayer] eq $layer} {
+            return 1
+        }
+        if {$opcode == $odb::dbWireDecoder_VIA && [[$decoder getVia] getTopLayer] eq $layer} {
+            return 1
+        }
+    }
+    return 0
+}
+proc signals_on { layer } {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[on_layer $net $layer]} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+set stray [signals_on $top_layer]
+puts "ECO: [llength $stray] signal nets on TopMetal1 as routed: $stray"
+
 remove_fillers
 source flow/fastroute.tcl
 source flow/grt_capacity.tcl
@@ -86,10 +167,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# A net is routed again where its pins changed or one of its cells moved.
-# The clock trunk's double-width nets go too, whole: read back from the
-# database, the router cut both of them open while it mended its
-# neighbours (route-2).
+# A net is routed again where its pins changed or one of its cells moved,
+# and so is a signal net on TopMetal1. The clock trunk's double-width nets
+# go too, whole: read back from the database, the router cut both of them
+# open while it mended its neighbours (route-2).
 set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -102,7 +183,7 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     set changed [expr {![info exists routed_pins($name)] || $routed_pins($name) ne [connections $net]
-        || [$net getNonDefaultRule] ne "NULL"}]
+        || [$net getNonDefaultRule] ne "NULL" || $name in $stray}]
     if {!$changed} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -124,7 +205,10 @@ puts "ECO: [llength $changed_insts] cells new, resized or moved; $changed_nets n
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
-# The trunk, routed again whole, keeps its guides on TopMetal1 and Metal5
+# The trunk, routed again whole, keeps its guides on TopMetal1 and Metal5,
+# and TopMetal1 is closed again but along them. The closure must stand
+# before the session's first detailed route: set after it, the router kept
+# its old view and put release 1.0's stray net back (eco1-4).
 source flow/trunk_guides.tcl
 source flow/routing_layers.tcl
 
@@ -159,6 +243,10 @@ if {$antenna_nets > 0} {
 }
 if {![design_is_routed]} {
     utl::error FLW 190 "Nets are left unrouted after the ECO"
+}
+set stray [signals_on $top_layer]
+if {[llength $stray] > 0} {
+    utl::error FLW 194 "Signal nets on TopMetal1 after the ECO: $stray"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -28,19 +28,169 @@ if {$enlarged > 0} {
     eco_report "after the clock buffers"
 }
 
+# Core clock trim on the extraction. The tree stage trims on placement
+# estimates, and release 1.0 ended at 0.506 ns of skew at slow against the
+# plan's aim of 0.45 ns, since the estimates put the result buffer's
+# registers about 0.3 ns later, relative to the banks, than the extraction
+# does (route-4). Here the buffers below the spine centre are sized again on
+# sign-off's slow extraction in function mode. A window 0.42 ns wide, 30 ps
+# inside the aim for the wires that the ECO routes again, is placed to hold
+# the most sinks. From the leaves up, a buffer whose sinks
+# come after the window goes a size up, and one whose sinks come before it
+# a size down, where none of its sinks then comes within a size step
+# (0.08 ns) of the window's other end. A larger buffer also loads its
+# driver more, so every round is timed again and one that widens the skew
+# is undone.
+proc clock_output { inst } {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+        return [$inst findITerm GCLK]
+    }
+    if {[string match sg13g2_buf_* $master]} {
+        return [$inst findITerm X]
+    }
+    return NULL
+}
+proc sta_pin { iterm } {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Tree cells from the top down, each with the sinks below it
+proc tree_walk { iterm } {
+    set inst [$iterm getInst]
+    set output [clock_output $inst]
+    if {$output eq "NULL"} {
+        set pin [sta_pin $iterm]
+        if {[get_property $pin is_register_clock] || [[$inst getMaster] isBlock]} {
+            return [list $iterm]
+        }
+        return {}
+    }
+    if {[$output getNet] eq "NULL"} {
+        return {}
+    }
+    lappend ::tree_cells $inst
+    set sinks {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend sinks {*}[tree_walk $load]
+        }
+    }
+    set ::tree_sinks($inst) $sinks
+    return $sinks
+}
+sta::set_cmd_scene func_slow
+set ::tree_cells {}
+array unset ::tree_sinks
+set core_sinks {}
+foreach load [[[[$block findInst clock_trunk_4] findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+        lappend core_sinks {*}[tree_walk $load]
+    }
+}
+set core_sinks [lmap sink $core_sinks {
+    if {"core_clk" ni [lmap clock [get_property [sta_pin $sink] clocks] {get_full_name $clock}]} continue
+    set sink
+}]
+
+set sizes {1 2 4 8 16}
+set window 0.42
+set step 0.08
+set best ""
+set trimmed 0
+for {set round 1} {$round <= 5} {incr round} {
+    array unset arrival
+    foreach sink $core_sinks {
+        set arrival($sink) [get_property [sta_pin $sink] arrival_max_rise]
+    }
+    set values [lsort -real [lmap sink $core_sinks {set arrival($sink)}]]
+    set count [llength $values]
+    set skew [expr {[lindex $values end] - [lindex $values 0]}]
+    set inside 0
+    set last 0
+    for {set first 0} {$first < $count} {incr first} {
+        while {$last < $count && [lindex $values $last] <= [lindex $values $first] + $window} {
+            incr last
+        }
+        if {$last - $first > $inside} {
+            set inside [expr {$last - $first}]
+            set low [lindex $values $first]
+        }
+    }
+    set high [expr {$low + $window}]
+    puts [format "ECO: core clock sinks at slow %.3f to %.3f ns, skew %.3f ns, %d outside %.3f to %.3f ns" \
+        [lindex $values 0] [lindex $values end] $skew [expr {$count - $inside}] $low $high]
+    if {$best ne "" && $skew >= $best} {
+        foreach {inst master} $moved {
+            $inst swapMaster $master
+        }
+        puts "ECO: clock trim round [expr {$round - 1}] undone"
+        incr trimmed [expr {-[llength $moved] / 2}]
+        break
+    }
+    set best $skew
+    if {$inside == $count || $round == 5} break
+
+    set moved {}
+    foreach inst [lreverse $::tree_cells] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]
+            || [regexp {^clock_(trunk|tap)} [$inst getName]]} continue
+        set earliest 1e9
+        set latest -1e9
+        foreach sink $::tree_sinks($inst) {
+            if {![info exists arrival($sink)]} continue
+            set earliest [expr {min($earliest, $arrival($sink))}]
+            set latest [expr {max($latest, $arrival($sink))}]
+        }
+        if {$latest < 0} continue
+        set index [lsearch $sizes $size]
+        if {$latest > $high && $earliest > $low + $step} {
+            incr index
+        } elseif {$earliest < $low && $latest < $high - $step} {
+            incr index -1
+        } else continue
+        if {$index < 0 || $index >= [llength $sizes]} continue
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $sizes $index]]
+        lappend moved $inst [[ord::get_db] findMaster $master]
+        puts "ECO: clock trim [$inst getName] from $master to sg13g2_buf_[lindex $sizes $index]"
+    }
+
+    # A smaller buffer must keep its sinks' edges within 0.18 ns at slow,
+    # short of the 0.20 ns that the step above enlarges for
+    foreach {inst master} $moved {
+        if {[[$inst getMaster] getWidth] >= [$master getWidth]} continue
+        set slew 0.0
+        foreach sink $::tree_sinks($inst) {
+            set slew [expr {max($slew, [get_property [sta_pin $sink] slew_max_rise])}]
+        }
+        if {$slew > 0.18} {
+            $inst swapMaster $master
+            puts [format "ECO: clock trim %s back to %s, %.3f ns at slow at its clock pins" \
+                [$inst getName] [$master getName] $slew]
+        }
+    }
+    puts "ECO: clock trim round $round, [expr {[llength $moved] / 2}] buffers a size up or down"
+    if {[llength $moved] == 0} break
+    incr trimmed [expr {[llength $moved] / 2}]
+}
+if {$trimmed > 0} {
+    eco_read_parasitics
+    eco_report "after the clock trim"
+}
+
 # Test clock taps. In shift the pixel side takes core_clk through a tap on
 # the trunk, two tap buffers and its test clock mux, and route-4's latest
 # shift sink there came 0.12 ns after the latest in function (2.580 against
 # 2.464 ns at slow), which set the skew. The tap buffers go up a size at a
 # time, the one on the trunk first, while the shift sinks come later.
-proc eco_latest_core_sink {} {
-    set latest 0.0
-    foreach pin [get_pins -hierarchical * -filter is_register_clock] {
-        if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival > $latest} {
-            set latest $arrival
-        }
+proc eco_latest_core_sink { scene } {
+    sta::set_cmd_scene $scene
+    sta::redirect_string_begin
+    report_clock_latency -clocks core_clk -scenes $scene -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp {([-0-9.]+)\s+([-0-9.]+)\s+latency} $text -> earliest latest]} {
+        utl::error FLW 195 "No core_clk latency in $scene"
     }
     return $latest
 }
@@ -53,12 +203,8 @@ while {[$tap_net getFirstOutput] ne "NULL"} {
     set tap_net [[$tap findITerm A] getNet]
 }
 for {set round 1} {$round <= 4} {incr round} {
-    set_case_analysis 0 [get_ports test_mode]
-    set function [eco_latest_core_sink]
-    unset_case_analysis [get_ports test_mode]
-    set_case_analysis 1 [get_ports test_mode]
-    set shift [eco_latest_core_sink]
-    unset_case_analysis [get_ports test_mode]
+    set function [eco_latest_core_sink func_slow]
+    set shift [eco_latest_core_sink shift_slow]
     puts [format "ECO: latest core clock sink at slow %.3f ns in function, %.3f ns in shift" $function $shift]
     if {$shift <= $function + 0.01} break
     set enlarged ""
@@ -87,13 +233,17 @@ for {set round 1} {$round <= 4} {incr round} {
 # the search are the tighter ones while it lasts, and then so loose that
 # the Liberty's limits bind again. A net that a strong buffer already
 # drives is left, since its own limit is four or more times higher.
-set_max_capacitance 0.27 [current_design]
-set_max_transition 2.25 [current_design]
+eco_each_mode {
+    set_max_capacitance 0.27 [current_design]
+    set_max_transition 2.25 [current_design]
+}
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set report [sta::redirect_string_end]
-set_max_capacitance 100.0 [current_design]
-set_max_transition 100.0 [current_design]
+eco_each_mode {
+    set_max_capacitance 100.0 [current_design]
+    set_max_transition 100.0 [current_design]
+}
 set detours [dict create]
 foreach line [split $report "\n"] {
     if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
@@ -179,7 +329,11 @@ eco_report "after repair_design"
 # routed, so setup gets 0.1 ns more margin here than in the other stages
 repair_timing -setup -setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.1}] -repair_tns 100 -skip_last_gasp
 # The input pads' hold is their delay cells', as in the tree stage
-set_false_path -hold -from [all_inputs -no_clocks]
+eco_each_mode {
+    set_false_path -hold -from [all_inputs -no_clocks]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 200
-unset_path_exceptions -hold -from [all_inputs -no_clocks]
+eco_each_mode {
+    unset_path_exceptions -hold -from [all_inputs -no_clocks]
+}
 eco_report "after repair_timing"

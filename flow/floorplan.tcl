@@ -82,3 +82,26 @@ puts [format "Die %.0f x %.0f um, core %.2f x %.2f um at (%.2f, %.2f)" $die_widt
 foreach edge {west south east north} {
     puts [format "Pads %-5s %2d, pad bound %.0f um" $edge [llength $::pad_map($edge)] [edge_length_for_pads $edge]]
 }
+
+# CHIP_ID tie cells. The floorplan's tie repair would replace each of them
+# with a copy of its own, so they are dont_touch from here on. They join the
+# supplies first, since global_connect passes over dont_touch cells.
+set chip_id_ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *u_chip_id.* [$inst getName]]
+        && [[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+        lappend chip_id_ties $inst
+    }
+}
+if {[llength $chip_id_ties] != 16} {
+    utl::error FLW 104 "Found [llength $chip_id_ties] CHIP_ID tie cells, not 16"
+}
+# Only the ties join here, because scan_replace in flow/scan.tcl fails on
+# cells whose supplies are already connected
+add_global_connection -net VDD -inst_pattern {.*u_chip_id\..*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*u_chip_id\..*} -pin_pattern {^VSS$} -ground
+global_connect
+foreach inst $chip_id_ties {
+    $inst setDoNotTouch 1
+}
+puts "CHIP_ID: [llength $chip_id_ties] tie cells kept"

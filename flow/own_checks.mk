@@ -13,7 +13,7 @@ OWN_CHECKS_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 # The specification fixes the outline from the placed cell area
 OWN_CHECKS_PLACED_ODB ?= $(OWN_CHECKS_RESULTS)/3_place.odb
 
-OWN_CHECKS = check-clock check-power-grid check-tm2-spacing check-utilization check-signal-layers
+OWN_CHECKS = check-clock check-power-grid check-tm2-spacing check-utilization check-signal-layers check-spares
 
 # Rows own:NAME:KEY in signoff/pending leave a failing key of this
 # configuration open
@@ -60,6 +60,11 @@ check-utilization:
 check-signal-layers:
 	@mkdir -p $(OWN_CHECKS_WORK)
 	set -o pipefail; $(OWN_CHECKS_OPENROAD) -python scripts/check_signal_layers.py $(OWN_CHECKS_ODB) \
+	    | tee $(OWN_CHECKS_WORK)/$@.log
+
+check-spares:
+	@mkdir -p $(OWN_CHECKS_WORK)
+	set -o pipefail; $(OWN_CHECKS_OPENROAD) -python scripts/check_spares.py $(OWN_CHECKS_ODB) \
 	    | tee $(OWN_CHECKS_WORK)/$@.log
 
 # Activity of the testbench's decode pass: the sustained run gives the window
@@ -142,3 +147,9 @@ check-signal-layers-bad:
 	LAAGER_DB=$(OWN_CHECKS_ODB) LAAGER_BAD_DB=$(OWN_CHECKS_BAD)/signal_layers.odb \
 	    $(OWN_CHECKS_OPENROAD) tests/cases/own_checks/signal_on_top_metal.tcl
 	$(OWN_CHECKS_OPENROAD) -python scripts/check_signal_layers.py $(OWN_CHECKS_BAD)/signal_layers.odb
+
+check-spares-bad:
+	@mkdir -p $(OWN_CHECKS_BAD)
+	LAAGER_DB=$(OWN_CHECKS_ODB) LAAGER_BAD_DB=$(OWN_CHECKS_BAD)/spares.odb \
+	    $(OWN_CHECKS_OPENROAD) tests/cases/own_checks/spare_damage.tcl
+	$(OWN_CHECKS_OPENROAD) -python scripts/check_spares.py $(OWN_CHECKS_BAD)/spares.odb

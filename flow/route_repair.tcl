@@ -1,16 +1,78 @@
-# After global routing: antenna repair, and the checks that must pass before
-# detailed routing
+# After global routing: buffers on the nets across the SRAM rows, repair,
+# antenna repair, and the checks that must pass before detailed routing
 
 source flow/checks.tcl
+source flow/detour_buffers.tcl
+
+# Routing layers' RC as sign-off extracts it. The platform's figures give
+# Metal5 0.086 fF/um where route-7's extraction gave 0.168, and fold the vias
+# into 2.5 Ohm/um of wire where the wire has 0.44 and each via 20 Ohm. On
+# route-7's global routes they put setup at slow 1.0 ns above what the
+# extraction then gave, and the edges of nets that detour round an SRAM row
+# up to 40% too fast, so repair passed them. Fitted to route-7's 24,542
+# routed signal nets. Sign-off scales capacitance by 1.12 at slow and 0.88 at
+# fast.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {layer capacitance} {Metal2 1.447e-4 Metal3 1.722e-4 Metal4 1.521e-4 Metal5 1.684e-4} {
+        set_layer_rc -corner $corner -layer $layer -resistance 4.4e-4 \
+            -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -corner $corner -via $via -resistance 2.0e-2
+    }
+    set_layer_rc -corner $corner -via TopVia1 -resistance 4.0e-3
+}
+estimate_parasitics -global_routing
+report_detours "after global routing"
+
+# Detours first, since repair_design would buffer them along a straight tree
+# across the SRAM. The first legalization only prepares insert_buffer.
+global_route -start_incremental
+detailed_placement
+buffer_detours
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_detours.rpt
 
 # Repair on global-route parasitics, with hold bounded as after the tree
 estimate_parasitics -global_routing
+set held [delay_cell_nets]
+if {$held ne ""} {
+    set_dont_touch $held
+}
 repair_design_helper
+if {$held ne ""} {
+    unset_dont_touch $held
+}
 repair_timing_helper -setup
+
+# rst_n in function mode, where it crosses to the pixel and ring sides under
+# the 8.695 ns bound, which the flow's 30 ns bound for shift hides. The gate
+# after the delay cells drove four reset pins of the pixel side with a
+# 0.98 ns edge and left them 0.05 ns short at slow.
+unset_path_exceptions -from [get_ports rst_n]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing_helper -setup
+unset_case_analysis [get_ports test_mode]
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports rst_n]
+
 # The input pads' hold is their delay cells' from the tree stage, since
 # repair would buffer a pad's own net (RSZ-3009 in run3)
 set_false_path -hold -from [all_inputs -no_clocks]
+# Hold repair stopped with RSZ-3009 where a net's only load was one of the
+# tree stage's delay cells ahead of an SRAM, which are dont_touch so that
+# setup repair keeps them. They are released while hold repair, which
+# removes nothing, runs.
+set delay_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [[$inst getMaster] getName] eq "sg13g2_dlygate4sd3_1"} {
+        $inst setDoNotTouch 0
+        lappend delay_cells $inst
+    }
+}
 repair_timing_helper -hold -max_iterations 400
+foreach inst $delay_cells {
+    $inst setDoNotTouch 1
+}
 unset_path_exceptions -hold -from [all_inputs -no_clocks]
 global_route -start_incremental
 detailed_placement
@@ -24,6 +86,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
 check_flow_constraints "after global routing"
+report_detours "after repair"
 
 report_worst_slack -max
 report_worst_slack -min

@@ -281,3 +281,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $report
 close $order_report
 puts "Scan chains: $chain_count over $total registers, $lockups lockup latches"
+
+source flow/spares.tcl

@@ -414,6 +414,33 @@ report("scan chain coverage", not faults and bool(registers),
        f"and {len([inst for inst in lockups if inst.getName() in visits])} of {len(lockups)} lockup latches "
        f"on one chain each", faults)
 
+# Registers without a scan input are the spare flops, which sit in no chain
+# and hold Q at 0 with CLK, RESET_B and D tied low. Lockup latches, which the
+# chain rules above count, and clock gates are left out.
+def tied_low(iterm):
+    net = iterm.getNet()
+    drivers = [pin.getInst() for pin in net.getITerms() if pin.isOutputSignal()] if net else []
+    return len(drivers) == 1 and drivers[0].getMaster().getName() == "sg13g2_tielo"
+
+
+lockup_names = {inst.getName() for inst in lockups}
+unscanned = [inst for inst in instances
+             if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
+             and inst.findITerm("SCD") is None and inst.getName() not in lockup_names
+             and "lgcp" not in inst.getMaster().getName()]
+spare_flops = [inst for inst in unscanned if re.fullmatch(r"spare_\d+_flop_\d+", inst.getName())]
+faults = [f"{plain(inst.getName())} ({inst.getMaster().getName()}) is in no chain and no spare"
+          for inst in unscanned if inst not in spare_flops]
+for inst in spare_flops:
+    low = [pin for pin in ("CLK", "RESET_B", "D") if inst.findITerm(pin) and tied_low(inst.findITerm(pin))]
+    if len(low) != 3:
+        faults.append(f"{inst.getName()} has {', '.join(sorted({'CLK', 'RESET_B', 'D'} - set(low)))} not tied low")
+    if inst.getName() in visits:
+        faults.append(f"{inst.getName()} is on a chain")
+report("registers outside the chains", not faults,
+       f"{len(spare_flops)} spare flops, counted apart, in no chain and held at 0 by CLK, RESET_B and D tied low; "
+       f"{len(unscanned) - len(spare_flops)} other registers without a scan input", faults)
+
 # No chain ends on a synchronizer's first stage
 faults = [f"{chain_name(chain)} ends on {plain(chain['registers'][-1].getName())}"
           for chain in chains if chain["registers"] and is_first_stage(chain["registers"][-1])]

@@ -11,7 +11,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_scan_flush import CheckError, icarus_version, kit_models, run, simulation_sources  # noqa: E402
+from check_scan_flush import SPARE_FLOP, CheckError, icarus_version, kit_models, run, simulation_sources  # noqa: E402
 
 HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "reset_x", "reset_x_tb.sv")
 
@@ -168,7 +168,7 @@ def simulate(executable, work, label, reset_ns):
     return dump, seconds
 
 
-def check_run(label, reset_ns, dump, seconds, all_registers, registers, instances, control):
+def check_run(label, reset_ns, dump, seconds, all_registers, registers, instances, control, spares):
     """Prints one line per item, returns the failed items."""
     trace = Trace(read_vcd(dump))
     missing = [name for name in list(all_registers) + list(PERIODS_NS) + ["res_valid", "ring_out", "res_clk"]
@@ -266,6 +266,20 @@ def check_run(label, reset_ns, dump, seconds, all_registers, registers, instance
         else:
             print(f"{line}: PASS")
 
+    # Spare flops, placed after synthesis, hold Q at 0 from the start, since
+    # their clock and reset are tied low
+    if spares:
+        moved = [name for name in spares
+                 if any(value != "0" for value in map(trace.sampler(name), in_reset + released))]
+        line = f"  spare flops       {len(spares)} held at 0 at {len(in_reset) + len(released)} samples"
+        if moved:
+            print(f"{line}: FAIL, {len(moved)} not, for example {', '.join(moved[:3])}")
+            failures.append(f"{label} spare flops")
+        else:
+            print(f"{line}: PASS")
+    else:
+        print("  spare flops       none in this netlist")
+
     # Data that may stay unknown, reported only
     for bus in ("res_d0", "res_d1"):
         sample = trace.sampler(bus)
@@ -275,7 +289,7 @@ def check_run(label, reset_ns, dump, seconds, all_registers, registers, instance
     groups = {}
     for name in all_registers:
         changes = trace.changes[name]
-        if name not in registers and (not changes or changes[-1][1] not in "01"):
+        if name not in registers and name not in spares and (not changes or changes[-1][1] not in "01"):
             group = ".".join(name.split(".")[:2 if name.split(".")[1].startswith("u_") else 3])
             groups[group] = groups.get(group, 0) + 1
     print(f"  not checked {sum(groups.values())} data registers without a reset unknown at the end: "
@@ -302,9 +316,10 @@ def main():
         data = [name for name in reset_registers if any(pattern.search(name) for pattern in DATA_REGISTERS)]
         unreset_control = sorted(name for name in registers if UNRESET_CONTROL.search(name))
         checked = [name for name in reset_registers if name not in data] + unreset_control
+        spares = sorted(name for name in registers if SPARE_FLOP.fullmatch(name))
         print(f"registers    {len(registers)}, {len(reset_registers)} with a reset, of which {len(data)} "
-              f"data registers are not held to be known after the release, and {len(unreset_control)} "
-              "control registers without a reset")
+              f"data registers are not held to be known after the release, {len(unreset_control)} "
+              f"control registers without a reset, and {len(spares)} spare flops")
 
         # Control registers by group, each in the first group that it matches
         control = []
@@ -350,7 +365,8 @@ def main():
     try:
         for label, reset_ns in RESETS_NS.items():
             dump, seconds = results[label]
-            failures += check_run(label, reset_ns, dump, seconds, registers, reset_registers, instances, control)
+            failures += check_run(label, reset_ns, dump, seconds, registers, reset_registers, instances, control,
+                                  spares)
     except CheckError as error:
         print(f"reset_x: FAIL {error}")
         return 1

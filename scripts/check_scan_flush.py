@@ -30,6 +30,11 @@ LOCKUP_STAGES = {"sg13g2_dllrq_1": 0, "sg13g2_dllr_1": 0}
 # the period.
 Q_DELAY_NS = 0.1
 
+# Spare flops for metal-only changes sit in no chain and hold Q at 0 with
+# these pins tied low
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+")
+SPARE_LOW_PINS = ("CLK", "RESET_B", "D")
+
 PATTERN = "0011"
 MARKER_AT = 16
 MARKER_LENGTH = 12
@@ -181,6 +186,21 @@ def netlist_instances(netlist):
     return instances
 
 
+def spare_flop_faults(netlist, spares):
+    """Spare flops with a pin that no tie-low cell drives."""
+    with open(netlist) as source:
+        text = source.read()
+    low_nets = set(re.findall(r"\bsg13g2_tielo\s+(?:\\\S+|\w+)\s*\(\s*\.L_LO\(([^()]*)\)", text))
+    faults = []
+    for name in spares:
+        match = re.search(r"\bsg13g2_dfr\w+\s+" + re.escape(name) + r"\s*\((.*?)\);", text, re.S)
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(1))) if match else {}
+        untied = [pin for pin in SPARE_LOW_PINS if pins.get(pin, "").strip() not in low_nets]
+        if untied:
+            faults.append(f"{name} {', '.join(untied)}")
+    return faults
+
+
 def stimulus_bits(chain, cycles):
     """0011 repeated, with a marker of four ones, the chain number and four zeros."""
     bits = [PATTERN[cycle % len(PATTERN)] for cycle in range(cycles)]
@@ -242,6 +262,23 @@ def main():
                     raise CheckError(f"chain {chain}: lockup {lockup} is a {instances[lockup]}, "
                                      "not a latch open on the low clock phase")
                 entry["expected"] += LOCKUP_STAGES[instances[lockup]]
+
+        # Every register is on a chain of the report or is a spare flop,
+        # which is counted apart and must hold Q at 0
+        scan_registers = [name for name, cell in instances.items() if cell.startswith("sg13g2_sdf")]
+        spares = sorted(name for name in instances if SPARE_FLOP.fullmatch(name))
+        others = [name for name, cell in instances.items()
+                  if cell.startswith("sg13g2_df") and name not in spares]
+        chained = sum(entry["length"] for entry in chains.values())
+        if len(scan_registers) != chained:
+            raise CheckError(f"{len(scan_registers)} scan registers in the netlist, {chained} on the report's chains")
+        if others:
+            raise CheckError(f"{len(others)} registers without a scan input that are no spare, first {others[0]}")
+        untied = spare_flop_faults(netlist, spares)
+        if untied:
+            raise CheckError(f"{len(untied)} spare flops not held at 0, first {untied[0]} not tied low")
+        print(f"registers    {len(scan_registers)} on the chains, {len(spares)} spare flops in no chain with "
+              f"{', '.join(SPARE_LOW_PINS)} tied low")
 
         # Stimulus, one line of sixteen scan inputs per shift cycle
         cycles = max(entry["expected"] for entry in chains.values()) + 96
