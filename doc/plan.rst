@@ -1160,30 +1160,43 @@ Flow
 
 2.0 changes the flow where 1.x needed its ECO on sign-off's extraction:
 
-- The data transition is bounded in the flow's constraints
-  (``constraints/laager_flow.sdc``), inside the range that the Liberty
-  characterizes, so that repair at placement, after the tree and after global
-  routing sizes a driver like 1.x's ``sg13g2_nor2_1``. The slow Liberty
-  allows 2.5074 ns, its last table point, and the 1.72 ns edge of 1.x fell in
-  the widest step of its tables, from 1.263 to 2.5074 ns. The bound and its
-  reason are given in that file. Sign-off's constraints are unchanged.
-- Nets that cross an SRAM row are buffered at placement or after global
-  routing, on the parasitics that the flow uses there (the global routes,
-  after global routing). In 1.x only the ECO on sign-off's extraction found
-  their detour and mended it, with 94 strong buffers in the release. The flow
-  log gives the crossing nets and buffers that each stage leaves, and the ECO
-  mends only the last violations.
-- TopMetal1 is closed to signals from the first detailed route, except in the
-  clock trunk's own columns, as ECO 1 did. The own check ``signal_layers``
-  must pass on 2.0.
-- The flow's own timing reads sign-off's constraints, ``laager_func.sdc`` and
-  ``laager_shift.sdc`` with ``test_mode`` by case analysis, mode by mode and
-  corner by corner, and its last figures should agree with sign-off's within
-  about 20 ps. 1.0's ECO judged on the flow's constraints with ``test_mode``
-  free and reported -0.259 ns where sign-off met setup by 0.128 ns.
-- The skew aim of 0.45 ns is tried again in the ECO, on sign-off's
-  extraction. 1.0 reached 0.506 ns, because the tree stage trims on
-  placement estimates. The limit of 0.6 ns stands.
+- The data transition is bounded at 1.263 ns in the flow's constraints
+  (``constraints/laager_flow.sdc``) once the tree is built. The slow Liberty
+  characterizes input transitions from 0.019 to 2.507 ns in steps that double,
+  so its last step alone spans 1.24 ns, and 1.x's 1.72 ns edge fell inside
+  it. The bound is the index below that step, and repair keeps the flow's
+  slew margin under it. Placement keeps the Liberty's limit, since the bound
+  added 270 buffers there (3,956 um2), which the utilization has no room for.
+  Sign-off's constraints are unchanged.
+- Nets that cross an SRAM row are buffered after global routing. The
+  global-route hook sets the routing layers' resistance and capacitance to
+  figures fitted to sign-off's extraction of 1.0 (the platform's figures gave
+  Metal5 half its extracted capacitance and put the edges of detouring nets
+  up to 40% too fast), finds the nets with a pin on each side of a row, and
+  gives each one over a slew or capacitance limit a buffer at its driver,
+  sized by its load (``flow/detour_buffers.tcl``). The flow log counts the
+  crossing nets and those over a limit after placement, the tree and global
+  routing. In 1.x only the ECO on sign-off's extraction found them, with 94
+  strong buffers in the release.
+- TopMetal1 is closed to signals from the first detailed route, except in
+  the clock trunk's own columns (its guides widened by half the wide rule's
+  width plus its spacing), and the ECO closes it again before it routes and
+  stops if a signal net is left there. 1.0's stray net came from its ECO.
+- The ECO and the final report time each mode of sign-off at each corner as
+  a mode of its own, with ``laager_func.sdc`` and ``laager_shift.sdc`` and
+  ``test_mode`` by case analysis. The flow's constraints leave ``test_mode``
+  free, so ``core_clk`` reached the pixel side through the test clock mux at
+  the functional period, and that gave 1.0's ECO its -0.259 ns. Both
+  corners in one mode also gave ``res_clk`` the slow corner's latency at the
+  fast corner. The final report reads the flow's extraction scaled by 1.12
+  and 0.88 in capacitance, as sign-off does, and agreed with sign-off to
+  under 1 ps on 1.0's database. The ECO repairs on sign-off's modes too.
+- The ECO trims the core clock tree on sign-off's extraction. It resizes
+  buffers below the spine centre from the leaves up, into a 0.42 ns window
+  placed to hold the most sinks, puts back a downsized buffer whose sinks
+  would then be over 0.18 ns of slew, and undoes a round that widens the
+  skew. On 1.0's database it took the skew from 0.506 to 0.379 ns, against
+  the aim of 0.45 ns, for 8 ps of setup. The limit of 0.6 ns stands.
 
 ECO 1's files
 ~~~~~~~~~~~~~
