@@ -185,13 +185,16 @@ proc buffer_detours { } {
         foreach iterm [[$driver getNet] getITerms] {
             incr loads [$iterm isInputSignal]
         }
+        # Buffer and net names must differ: with one counter for both, a net
+        # and a buffer of one name made sign-off's SPEF read a net's node as
+        # the buffer's pin (STA-1652), and 166 nets lost their parasitics
         if {[llength $far] == $loads} {
             set buffer [insert_buffer -net $net -buffer_cell $master -location $location \
-                -buffer_name detour -net_name detour]
+                -buffer_name detour_buffer -net_name detour_net]
         } else {
             set pins [lmap iterm $far {get_pins [detour_pin_name $iterm]}]
             set buffer [insert_buffer -net $net -load_pins $pins -buffer_cell $master -location $location \
-                -buffer_name detour -net_name detour]
+                -buffer_name detour_buffer -net_name detour_net]
         }
         incr count
         set area [expr {$area + [get_property [lindex [get_lib_cells $master] 0] area]}]
@@ -202,9 +205,10 @@ proc buffer_detours { } {
 }
 
 # Nets into the tree stage's delay cells, which are dont_touch. The resizer
-# cannot buffer ahead of such a load, and repair_design stopped with RSZ-3006
-# on pix_d1_core[6] once the slew bound applied, so these nets are held out
-# of it and keep the slew that the tree stage gave them.
+# cannot buffer ahead of such a load (RSZ-3006 on pix_d1_core[6] once the
+# slew bound applied), and the cells were counted for the delay of these
+# nets: a detour buffer on rst_n's net left the pixel side's removal 0.22 ns
+# short. Repair and the detour buffers leave them as the tree stage did.
 proc delay_cell_nets { } {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -2,11 +2,11 @@ dev-1: revision 2.0's RTL and flow to global routing
 ===================================================
 
 The trial of revision 2.0 from an empty build folder (``build/dev``) to
-global routing, with the RTL of b8a9674 and the flow files of 2e7400b, but
-for the global-route hook (``flow/route_repair.tcl``), which changed once
-more before 2e7400b. It was run to judge the spares, the placement area and
-the new repairs before the release run, and it was stopped at global
-routing.
+global routing, with the RTL of b8a9674 and the working tree's flow files as
+they stood while it ran, which 2e7400b then committed. Its figures to global routing came out
+the same as those of the release run ``rel20-1`` at 2e7400b. It was run to
+judge the spares, the placement area and the new repairs before the release
+run, and it was stopped at global routing.
 
 Synthesis gave 41,446 cells without buffers and ties, 299 more than release
 1.1's RTL on the same settings, and 18 tie cells, the 16 of ``CHIP_ID`` among

@@ -259,7 +259,7 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - 65,503 cells, 1.228 mm2, 168.1 mW; 1.0 SIGNOFF PASS with ``signal_layers`` open; 1.1 SIGNOFF PASS, 30 checks, and every own check
      - ``eco1-4.rst``
    * - ``dev-1``
-     - b8a9674 RTL, 2e7400b flow
+     - b8a9674 and the flow of 2e7400b, uncommitted
      - revision 2.0 from an empty folder to global routing
      - +0.06
      - 0.00
