@@ -268,3 +268,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - not routed
      - 52.43% placed with 23 spare groups; 202 crossing-net buffers at global routing
      - ``dev-1.rst``
+   * - ``rel20-1``
+     - 2e7400b
+     - release 2.0: ``make signoff SIGNOFF_ARGS=--release`` from an empty folder; stopped at the ECO's extraction
+     - not measured
+     -
+     -
+     - 0
+     - router clean
+     - 166 detour nets without parasitics, since each shared its name with a buffer
+     - ``rel20-1.rst``
