@@ -14,6 +14,14 @@ estimate_parasitics -placement
 source flow/clock_trim.tcl
 detailed_placement
 estimate_parasitics -placement
+
+# The clock gates' clones share their enable nets, which the tree left
+# unbuffered: one nor2_1 drove eleven clones with a 3.8 ns edge in run3.
+# This comes before the pads' delay cells, which are counted on the delay
+# of the nets ahead of them and which the resizer cannot buffer round.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
 sta::find_timing -full_update
 
 # Inputs may change at their clock's edge at the pins (early bound 0 ns),
@@ -211,19 +219,6 @@ puts [format "res_clk: %d buffers, %.3f ns at the pad against %.3f ns at the res
     $inserted [slow_arrival pad_res_clk/c2p] $target]
 unset_case_analysis [get_ports test_mode]
 
-detailed_placement
-estimate_parasitics -placement
-
-# The clock gates' clones share their enable nets, which the tree left
-# unbuffered: one nor2_1 drove eleven clones with a 3.8 ns edge in run3
-set held [delay_cell_nets]
-if {$held ne ""} {
-    set_dont_touch $held
-}
-repair_design_helper
-if {$held ne ""} {
-    unset_dont_touch $held
-}
 detailed_placement
 estimate_parasitics -placement
 

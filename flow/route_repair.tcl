@@ -26,7 +26,12 @@ estimate_parasitics -global_routing
 report_detours "after global routing"
 
 # Detours first, since repair_design would buffer them along a straight tree
-# across the SRAM. The first legalization only prepares insert_buffer.
+# across the SRAM. The first legalization only prepares insert_buffer. Nets
+# into the delay cells are held out of every repair but hold repair.
+set held [delay_cell_nets]
+if {$held ne ""} {
+    set_dont_touch $held
+}
 global_route -start_incremental
 detailed_placement
 buffer_detours
@@ -35,25 +40,40 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Repair on global-route parasitics, with hold bounded as after the tree
 estimate_parasitics -global_routing
-set held [delay_cell_nets]
-if {$held ne ""} {
-    set_dont_touch $held
-}
 repair_design_helper
-if {$held ne ""} {
-    unset_dont_touch $held
-}
 repair_timing_helper -setup
 
 # rst_n in function mode, where it crosses to the pixel and ring sides under
 # the 8.695 ns bound, which the flow's 30 ns bound for shift hides. The gate
 # after the delay cells drove four reset pins of the pixel side with a
-# 0.98 ns edge and left them 0.05 ns short at slow.
+# 0.98 ns edge and left them 0.05 ns short at slow. The buffers between the
+# pad and the delay cells keep their size, since a faster rst_n net takes
+# its removal margin in shift.
+proc pad_buffers { net } {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst isDoNotTouch]
+            || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        lappend buffers $inst {*}[pad_buffers [[$inst findITerm X] getNet]]
+    }
+    return $buffers
+}
+set rst_n_buffers [pad_buffers [[[[ord::get_db_block] findInst pad_rst_n] findITerm p2c] getNet]]
+foreach inst $rst_n_buffers {
+    $inst setDoNotTouch 1
+}
 unset_path_exceptions -from [get_ports rst_n]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup
 unset_case_analysis [get_ports test_mode]
 set_max_delay 30.0 -ignore_clock_latency -from [get_ports rst_n]
+foreach inst $rst_n_buffers {
+    $inst setDoNotTouch 0
+}
+if {$held ne ""} {
+    unset_dont_touch $held
+}
 
 # The input pads' hold is their delay cells' from the tree stage, since
 # repair would buffer a pad's own net (RSZ-3009 in run3)

@@ -101,10 +101,10 @@ reason = "res_ready is asynchronous at the pin and enters a two-stage synchroniz
 scheme = "synchroniser"
 from = ["u_core.u_pix_rx.u_write_pointer.gray", "u_core.u_pix_rx.u_write_pointer.count[4]",
     "u_core.u_pix_rx.u_read_pointer.gray", "u_core.u_pix_rx.u_read_pointer.count[4]",
-    "u_core.u_pix_rx.lost_gray",
+    "u_core.u_pix_rx.lost_gray", "u_core.u_pix_rx.lost_count[3]",
     "u_core.u_res_fifo.u_write_pointer.gray", "u_core.u_res_fifo.u_write_pointer.count[8]",
     "u_core.u_res_fifo.u_read_pointer.gray", "u_core.u_res_fifo.u_read_pointer.count[8]"]
-reason = "Gray-coded FIFO pointers and the lost-frame Gray count, one bit changing a cycle; synthesis merges each pointer's top Gray bit with the binary count's equal top bit"
+reason = "Gray-coded FIFO pointers and the lost-frame Gray count, one bit changing a cycle; synthesis merges the top Gray bit of each pointer and of the lost-frame count with the binary count's equal top bit"
 
 [[crossing]]
 scheme = "synchroniser"
