@@ -23,6 +23,11 @@ set ::fanout 8
 set ::node_sinks 32
 set ::node_diameter 250.0
 
+# Widest leaf. Leaves split by count alone could span a whole node: in
+# rel20-2 a leaf of two registers 240 um apart gave 170 ps of clock-pin slew
+# at typical, even as a sg13g2_buf_16.
+set ::leaf_diameter 200.0
+
 proc pad_output_net { port } {
     foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
         set output [[$iterm getInst] findITerm p2c]
@@ -129,7 +134,14 @@ proc add_driver { master name x y loads } {
 set ::leaf_count 0
 proc add_leaves { node_net sinks prefix } {
     set parts [expr {int(ceil([llength $sinks] / double($::fanout)))}]
+    set leaves {}
     foreach part [split_in $sinks $parts] {
+        lappend leaves {*}[clusters $part $::fanout $::leaf_diameter]
+    }
+    if {[llength $leaves] > $::fanout} {
+        set leaves [split_in $sinks $parts]
+    }
+    foreach part $leaves {
         lassign [centroid $part] x y
         set leaf [add_driver $::leaf_master ${prefix}_leaf_$::leaf_count $x $y $part]
         [$leaf findITerm A] connect $node_net
