@@ -23,9 +23,9 @@ set ::fanout 8
 set ::node_sinks 32
 set ::node_diameter 250.0
 
-# Widest leaf. Leaves split by count alone could span a whole node: in
-# rel20-2 a leaf of two registers 240 um apart gave 170 ps of clock-pin slew
-# at typical, even as a sg13g2_buf_16.
+# Widest leaf. Leaves split by count alone could span a whole node: on
+# rel20-1's ECO database a leaf of two registers 240 um apart gave 170 ps of
+# clock-pin slew at typical, even as a sg13g2_buf_16.
 set ::leaf_diameter 200.0
 
 proc pad_output_net { port } {
