@@ -278,3 +278,23 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - router clean
      - 166 detour nets without parasitics, since each shared its name with a buffer
      - ``rel20-1.rst``
+   * - ``dev-2``
+     - e270eb4's ECO on rel20-1's database
+     - the ECO and ``signoff run --only`` of the checks without a GDS
+     - +0.457 before the ECO (sign-off)
+     - 0.00
+     - -0.150 removal in shift (sign-off)
+     - 0
+     - not run
+     - crossings, slack (removal) and clocks (slew 170.3 ps) fail; 13 checks pass
+     - ``dev-2.rst``
+   * - ``dev-3``
+     - 898de78
+     - tree stage on rel20-1's placement, leaves split by span
+     - +0.07
+     - 0.00
+     - +0.04
+     -
+     - not routed
+     - 2,389 core leaves, 4 over 200 um across
+     - ``dev-3.rst``
