@@ -259,3 +259,22 @@ on VSS), so they show how the pads share the load and are not judged. IR
 drop keeps 0.73 points of margin against 2%, and the worst current density
 is 33.5% of the LEF limit against 60%. Route-6's database, which differs in
 four antenna diodes, gave the same figures but 33.7% on that rail.
+
+Revision 2.0
+------------
+
+The grid is unchanged in 2.0. ``scripts/check_power_grid.py`` on ``rel20-2``'s
+final database, at 1.25 times its decode-pass power (170.2 mW from sign-off's
+``power`` check, against 168.0 mW in 1.0):
+
+.. code-block:: text
+
+   VSS: worst drop 15.40 mV, 1.284% of 1.2 V, at u_core.g_two_lanes.u_dec_lane1.u_cordic_b.y\[0\]\[60\]$_DFF_P__2247/VSS at 1466.4 1988.1 um
+   VSS Metal1: 0.3617 mA/um (0.159 mA) at 705.3 1829.5 um, 60.3% of the derated limit 0.6 (rail)
+   VSS TopMetal2: 5.2530 mA/um (52.530 mA) at 761.5 2324.6 um, 54.7% of the derated limit 9.6 (solver)
+   ir_drop_125: PASS 1.299% (VDD 1.299%, VSS 1.284%) within the limit of 2.0% of 1.2 V
+   supply_em: PASS 36.2% of the LEF limit on Metal1 at 705.3 1829.5 um, within the derated 60%
+
+Both rails drop 0.03 points more than in 1.0 (1.270%), and the worst rail
+current rises from 33.5% to 36.2% of the LEF limit, with the 2% more cell
+area and the 1.6 mW more clock power of 2.0.

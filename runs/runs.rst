@@ -298,3 +298,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - not routed
      - 2,389 core leaves, 4 over 200 um across
      - ``dev-3.rst``
+   * - ``rel20-2``
+     - e270eb4
+     - release 2.0: ``make signoff SIGNOFF_ARGS=--release`` from an empty folder
+     - +0.460 (sign-off)
+     - 0.00 (sign-off)
+     - -0.150 removal in shift (sign-off)
+     - 0
+     - deck clean (release), router clean
+     - 67,500 cells, 1.253 mm2, 170.2 mW; SIGNOFF FAIL, 26 checks pass, crossings, slack, clocks and record fail; every own check passes
+     - ``rel20-2.rst``
