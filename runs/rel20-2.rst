@@ -85,8 +85,10 @@ may take on Metal2 before the antenna rule binds (R29), so a change that uses
 the spare register of group 13 needs a jumper or a higher layer.
 
 The pad map that ``scripts/pad_map.py`` writes from this run's final
-database differs from the committed ``doc/pad_map.rst`` (release 1.0's) only
-in the header's database checksum.
+database (with the run name ``route-7``, so that the text compares) differs
+from the committed ``doc/pad_map.rst`` (release 1.0's) only in the header's
+database checksum. ``make handoff`` then wrote the hand-off views in this
+run's folder, from the database with sha256 429f5995d4bbf063.
 
 2.0 against 1.1
 ---------------
