@@ -33,6 +33,12 @@ exceptions, bench (17 of 17), coverage, routing, power, ir, gatesim (24 of
 24), mutants, drc (3 of 3, the kit's extra rules left out of a release), rtl,
 lvs (24 of 24) and goals.
 
+The full deck, the kit's extra rules included (``signoff run --only drc``
+without ``--release``, own ``--out``), started on this GDS once the finish
+stage had written it. It had run 71 minutes, most of them in the deck's
+maximal rules, and had not finished when this record was written, so those
+rules are not judged for 2.0.
+
 Causes and what has changed since
 ---------------------------------
 
