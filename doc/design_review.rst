@@ -258,14 +258,18 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
        of a result buffer entry's gate that opens once in 160 pairs. A
        sequencer copy of ``REJECT`` hooked there would almost never load.
      - high
-     - A change hooks the spare register's ``CLK`` to a leaf under the same
-       clock gate as the registers that it extends, or to an ungated leaf
-       for an ungated register, with room under the fanout limit, and never
-       to the nearest leaf as such. The ``spare_cells`` check gives the
-       distance from each spare register to the nearest ungated core leaf
-       with room.
-     - ``spare_cells`` (the figure is in the run record); specification text
-       for the gated case
+     - ``rel20-2`` then showed the nearest ungated core leaf with room up to
+       662 um from a spare register (group 13). Since then every spare
+       register's ``CLK`` is a sink of the ungated core clock from the tree
+       stage on, placed and balanced like any other register. A change that
+       extends a gated register keeps that clock and makes the gate's enable
+       a load enable with the group's mux (``D = enable ? new : Q``). Only a
+       change in another clock domain moves ``CLK``.
+     - ``spare_cells`` gives each spare register's leaf and its distance and
+       fails where a ``CLK`` is not on an ungated core leaf (seen on
+       ``spare_damage.tcl``'s copy). ``dev-4``, tree stage: 23 spare
+       registers on ungated leaves, the farthest leaf 124 um away. The load
+       enable is specification text only.
    * - R27, utilization with spares (revision 2.0)
      - 52.5% of the free area is 1,114,779 um2. 1.0 placed 1,104,019 um2,
        2.0's RTL synthesizes to about 6,000 um2 more logic without buffers,
@@ -296,9 +300,14 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
      - medium
      - A metal-only change mends antennas with jumpers
        (``repair_antennas -jumper_only``) or by taking the wire up a layer
-       near the gate, never with diodes.
-     - Specification text only; the antenna check of that change's own
-       sign-off
+       near the gate, never with diodes. A change that uses a spare register
+       in the core clock domain adds no wire at ``CLK``, since the tree
+       stage has clocked it from a leaf of its own (R26), so only its ``D``
+       and ``RESET_B`` hookups count.
+     - ``spare_cells`` for the clocking (``dev-4``: the farthest spare
+       register's leaf 124 um away, routed by the flow with its antenna
+       repair). Specification text for the change itself; the antenna check
+       of that change's own sign-off
    * - R30, reset of a used spare register (revision 2.0)
      - The draft gave the fanout rule for ``CLK`` only. On 1.0's database 98
        of the 194 drivers of register ``RESET_B`` pins already drive eight,

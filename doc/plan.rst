@@ -977,33 +977,52 @@ The inputs of the NAND, AND-OR and OR-AND gates are tied high and the others
 low, which leaves a free load on a tie of each value for a constant that a
 change takes.
 
-The spare register has ``CLK``, ``RESET_B`` and ``D`` tied low. It is held in
-reset with ``Q`` at 0, so it gives no unknown in the four-state reset check.
-It is a plain flip-flop in no scan chain, because a metal-only change would
-not stitch a chain again. The floorplan rules and the scan flush count the
-registers outside the chains, so a used spare register shows there as one
-more. The flow's own check of unclocked registers passes over the spare
-registers' clock pins by name, and sign-off's ``constrained`` check passes
-with them.
+The spare register has ``RESET_B`` and ``D`` tied low, and its ``CLK`` is a
+sink of the ungated core clock. It is held in reset with ``Q`` at 0, so it
+gives no unknown in the four-state reset check, and it draws only clock power
+until a change uses it. It is a plain flip-flop in no scan chain, because a
+metal-only change would not stitch a chain again. The floorplan rules and the
+scan flush count the registers outside the chains, so a used spare register
+shows there as one more. The clock checks count the spare registers with the
+other core sinks.
 
 Most of the core's leaves sit behind a clock gate (2,036 of 2,184 in 1.0), and
-a register hooked to a gated leaf loads only when that gate opens. A change
-that extends an ungated core register therefore uses the spare register as it
-is. A change in a gated branch or in another clock domain moves ``CLK`` to a
-leaf of that gate or domain that has room under the fanout limit of 8. In the
-same way ``RESET_B`` joins a reset driver of the register's domain with room
-under the limit (in 1.0, 98 of the 194 drivers of ``RESET_B`` pins already
-drive eight). The domain's reset is the one that the new register must clear
-on: the core reset, the ring reset, ``pix_rst_n`` for the pixel side, or the
-receiver's reset where the register must also clear at ``RESTART``.
+a register hooked to a gated leaf loads only when that gate opens. An ungated
+leaf with room can be far from a group (up to 662 um in ``rel20-2``), well
+beyond the 240 um or so of Metal2 that a ``CLK`` pin takes before the antenna
+rule binds. So the spare register is clocked from the start, and a change
+never has to bring a clock to it. A change that extends an ungated core
+register uses the spare register as it is. A change that extends a register
+behind a clock gate turns the gate's enable into a load enable. The group's
+``sg13g2_mux2_1`` goes ahead of ``D`` with ``Q`` fed back, and its select
+takes the enable net of that gate (the net on the gate's ``GATE`` pin), so
+that ``D = enable ? new : Q``. The register then loads exactly when the gated
+registers do. Only a change in another clock domain moves ``CLK``, to a leaf
+of the pixel or ring tree with room under the fanout limit of 8, and it must
+then mend the antenna as described below.
+
+A used spare register also gets its reset. ``RESET_B`` leaves the group's tie
+and joins a reset driver of the register's domain with room under the limit
+(in 1.0, 98 of the 194 drivers of ``RESET_B`` pins already drive eight). The
+domain's reset is the one that the new register must clear on: the core
+reset, the ring reset, ``pix_rst_n`` for the pixel side, or the receiver's
+reset where the register must also clear at ``RESTART``. Until then the
+register stays in reset, so a change that forgets the reset reads 0 in
+simulation and in the four-state reset check.
 
 ``flow/spares.tcl`` creates the groups after global placement, from the
 ``POST_GLOBAL_PLACE`` hook after scan stitching. A group's cells take legal
 sites in three placement rows round its grid point and are fixed there, and
 detailed placement legalises the other cells round them. Every spare,
 register included, is ``dont_touch``, so no later stage removes, resizes or
-reconnects it. The tree builder is not stopped by the spare registers, since
-their clock pins are on no clock net.
+reconnects it. Placement leaves the spare register's ``CLK`` on the group's
+``sg13g2_tielo``. At the tree stage ``flow/clock_tree.tcl`` clears
+``dont_touch`` on the spare registers, moves ``CLK`` to the core clock's pad
+net with the other ungated sinks, builds the tree, and sets ``dont_touch``
+again. Each spare register thus gets a leaf like any other register and is
+balanced by the tree stage's and the ECO's trim. The stock tree builder, which
+stops at a ``dont_touch`` register (ODB-0370), sees only the ``ring_clk``
+nets.
 
 We set the number of groups by reach. Every core register must have a spare
 of each type within 350 um, Manhattan distance. Since each group holds every
@@ -1080,7 +1099,9 @@ The project's own checks gain one script for this:
    * - ``spare_cells``
      - spares by type and group, each placed, the gates and ties
        ``dont_touch``, every spare register clocked from an ungated core leaf
-       with ``RESET_B`` and ``D`` tied low, inputs tied within the fanout limit
+       (each one's leaf and its distance, and their clock power from
+       sign-off's power table) with ``RESET_B`` and ``D`` tied low, inputs
+       tied within the fanout limit
        and outputs open for the spares that no change has used, the farthest
        core register from a spare of each type against 350 um, and the
        ``CHIP_ID`` value read through the 16 ties against the specified value,

@@ -22,7 +22,7 @@ proc check_flow_constraints { stage } {
     foreach line $lines {
         if {$line eq ""} continue
         puts $line
-        # Spare registers have their clock tied low until a change uses them
+        # Spare registers have their clock tied low until the tree stage
         if {[string match "  *" $line] && [string trim $line] ni $clock_sources
             && ![regexp {^spare_\d+_flop_\d+/CLK$} [string trim $line]]} {
             incr misses

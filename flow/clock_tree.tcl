@@ -60,7 +60,24 @@ proc item_of { iterm } {
     }
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-    return [list $x $y $iterm]
+    return [list $x $y $iterm [zone_of $y]]
+}
+
+# Sinks on either side of an SRAM row never share a node or a leaf. dev-4
+# put two result buffer registers 240 um apart, one each side of
+# u_bank_b3, under one gate clone, which legalization then moved to the
+# SRAM's edge: the clone drove 205 fF round the SRAM with a 1.29 ns edge at
+# slow, and its registers came 0.7 ns late. A sink beside an SRAM row goes
+# with the band nearer to it.
+proc zone_of { y } {
+    set zone 0
+    foreach row $::sram_rows {
+        lassign $row bottom top
+        if {$y >= $top || ($y > $bottom && $y - $bottom > $top - $y)} {
+            incr zone
+        }
+    }
+    return $zone
 }
 
 proc centroid { items } {
@@ -98,9 +115,18 @@ proc split_in { items parts } {
         [split_in [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
 }
 
-# Parts of at most size items and at most diameter microns across (width
-# plus height), by bisection of whatever part is still too large
+# Parts within one zone of at most size items and at most diameter microns
+# across (width plus height), by bisection of whatever part is still too
+# large
 proc clusters { items size diameter } {
+    set zones [lsort -unique -integer [lmap item $items {lindex $item 3}]]
+    if {[llength $zones] > 1} {
+        set result {}
+        foreach zone $zones {
+            lappend result {*}[clusters [lsearch -all -inline -exact -index 3 $items $zone] $size $diameter]
+        }
+        return $result
+    }
     lassign [extent $items] width height
     if {[llength $items] <= 1 || ([llength $items] <= $size && $width + $height <= $diameter)} {
         return [list $items]
@@ -130,18 +156,49 @@ proc add_driver { master name x y loads } {
     return $inst
 }
 
-# Leaf buffers of at most eight sinks under a node's output net
-set ::leaf_count 0
-proc add_leaves { node_net sinks prefix } {
+# Leaves of at most eight sinks and the widest leaf's span
+proc leaf_parts { sinks } {
     set parts [expr {int(ceil([llength $sinks] / double($::fanout)))}]
     set leaves {}
     foreach part [split_in $sinks $parts] {
         lappend leaves {*}[clusters $part $::fanout $::leaf_diameter]
     }
+    return $leaves
+}
+
+# A node whose sinks need more than eight leaves is split in two, rather
+# than keep leaves wider than the limit. dev-3 still had four leaves of up
+# to 291 um where its nodes fell back to leaves split by count.
+proc node_parts { sinks } {
+    set result {}
+    foreach part [clusters $sinks $::node_sinks $::node_diameter] {
+        lappend result {*}[node_split $part]
+    }
+    return $result
+}
+proc node_split { sinks } {
+    if {[llength $sinks] <= 1 || [llength [leaf_parts $sinks]] <= $::fanout} {
+        return [list $sinks]
+    }
+    set result {}
+    foreach half [split_in $sinks 2] {
+        lappend result {*}[node_split $half]
+    }
+    return $result
+}
+
+set ::leaf_count 0
+set ::widest_leaf {0.0 ""}
+proc add_leaves { node_net sinks prefix } {
+    set leaves [leaf_parts $sinks]
     if {[llength $leaves] > $::fanout} {
-        set leaves [split_in $sinks $parts]
+        utl::error FLW 193 "A node of [llength $sinks] sinks needs [llength $leaves] leaves"
     }
     foreach part $leaves {
+        lassign [extent $part] width height
+        if {$width + $height > [lindex $::widest_leaf 0]} {
+            set ::widest_leaf [list [expr {$width + $height}] ${prefix}_leaf_$::leaf_count]
+        }
         lassign [centroid $part] x y
         set leaf [add_driver $::leaf_master ${prefix}_leaf_$::leaf_count $x $y $part]
         [$leaf findITerm A] connect $node_net
@@ -173,7 +230,7 @@ proc tree_nodes { root_net prefix } {
         }
         incr gate_count
         set index 0
-        foreach part [clusters $sinks $::node_sinks $::node_diameter] {
+        foreach part [node_parts $sinks] {
             lassign [centroid $part] x y
             if {$index == 0} {
                 set node $gate
@@ -222,7 +279,7 @@ proc tree_nodes { root_net prefix } {
         lappend ungated [item_of $iterm]
     }
     set ungated_nodes 0
-    foreach part [clusters $ungated $::node_sinks $::node_diameter] {
+    foreach part [node_parts $ungated] {
         lassign [centroid $part] x y
         set node [add_driver $::node_master ${prefix}_node_$ungated_nodes $x $y {}]
         set node_net [[$node findITerm X] getNet]
@@ -256,6 +313,7 @@ set east_edge [tcl::mathfunc::min {*}[lmap box $srams {
     expr {[lindex $box 0] < 1000 ? 1e9 : [lindex $box 0]}}]]
 set row_bottoms [lsort -real -unique [lmap box $srams {lindex $box 1}]]
 set row_tops [lsort -real -unique [lmap box $srams {lindex $box 3}]]
+set ::sram_rows [lmap bottom $row_bottoms top $row_tops {list $bottom $top}]
 set band_bottom [lindex $row_tops 1]
 set band_top [lindex $row_bottoms 2]
 set channel_bottom [lindex $row_tops 0]
@@ -303,6 +361,20 @@ foreach {mux_name port} {u_core.u_pix_clock_mux.u_cell pix_clk u_core.u_ring_clo
 
 set ::test_inputs {}
 set root_net [pad_output_net core_clk]
+
+# Spare registers join the ungated core clock as sinks like any other, so
+# that a metal-only change finds its clock at the pin. Placement left their
+# CLK on a tie net, and they are dont_touch again once the tree is built.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_flop_\d+$} [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $root_net
+    lappend spare_flops $inst
+}
+puts "Clock tree: [llength $spare_flops] spare registers on the core clock"
 set nodes [distribute [tree_nodes $root_net clock] clock]
 set test_inputs $::test_inputs
 
@@ -399,6 +471,12 @@ foreach iterm $test_inputs {
         }
     }
 }
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
+puts [format "Clock tree: widest leaf %s, %.1f um across (width plus height)" \
+    [lindex $::widest_leaf 1] [lindex $::widest_leaf 0]]
+
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
 puts "Clock tree: the tree builder takes [llength $tree_nets] nets below the ring_clk mux"
 

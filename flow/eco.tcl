@@ -45,6 +45,14 @@ proc eco_each_mode { script } {
     }
 }
 
+# Data transitions get the bound that the flow's SDC sets once the tree is
+# built, since the modes' own files do not carry it
+source flow/data_transition.tcl
+set data_transition [flow_data_transition]
+eco_each_mode {
+    set_max_transition $data_transition [current_design]
+}
+
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
     source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -77,6 +85,9 @@ proc eco_report { label } {
             [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
             [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
     }
+    lassign [worst_data_slew [lsearch -all -inline $::eco_scenes *_slow]] slew pin
+    puts [format "ECO %s data transition at slow: worst %.3f ns at %s, bound %.3f ns" \
+        $label $slew $pin $::data_transition]
     report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 }
 

@@ -230,9 +230,10 @@ for {set round 1} {$round <= 4} {incr round} {
 # Routes that the ECO changes move by a few percent, so the search takes
 # nets over 90% of the limits: route-5's ECO left two nets at 303 and
 # 311 fF that were under 300 fF before it. The design-wide limits set for
-# the search are the tighter ones while it lasts, and then so loose that
-# the Liberty's limits bind again. A net that a strong buffer already
-# drives is left, since its own limit is four or more times higher.
+# the search are the tighter ones while it lasts. Capacitance then goes back
+# to the Liberty's limits and transition to the flow's data bound. A net
+# that a strong buffer already drives is left, since its own limit is four
+# or more times higher.
 eco_each_mode {
     set_max_capacitance 0.27 [current_design]
     set_max_transition 2.25 [current_design]
@@ -242,7 +243,7 @@ report_check_types -max_slew -max_capacitance -violators
 set report [sta::redirect_string_end]
 eco_each_mode {
     set_max_capacitance 100.0 [current_design]
-    set_max_transition 100.0 [current_design]
+    set_max_transition $::data_transition [current_design]
 }
 set detours [dict create]
 foreach line [split $report "\n"] {
@@ -296,7 +297,8 @@ foreach net [[ord::get_db_block] getNets] {
     set others 0
     set pins {}
     foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        # The report names pins without the database's escapes
+        lappend pins [string map {\\\[ \[ \\\] \]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         if {![$iterm isInputSignal]} continue
         if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
             incr diodes
@@ -316,6 +318,47 @@ foreach net [[ord::get_db_block] getNets] {
     lappend held [get_nets [$net getName]]
 }
 puts "ECO: [llength $held] nets over the fanout limit only by their antenna diodes held out of repair_design"
+
+# A routed net within the data bound keeps its extracted wires. The repair
+# judges a net that it changes on placement estimates, so SLEW_MARGIN is for
+# those nets, and applied to routed nets it would buffer nets that meet the
+# bound as extracted.
+eco_each_mode {
+    set_max_transition [expr {$::data_transition * (1.0 - $::env(SLEW_MARGIN) / 100.0)}] [current_design]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set margin_report [sta::redirect_string_end]
+eco_each_mode {
+    set_max_transition $::data_transition [current_design]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set limit_report [sta::redirect_string_end]
+set over_limit [dict create]
+foreach line [split $limit_report "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+        dict set over_limit $pin 1
+    }
+}
+set within [dict create]
+foreach line [split $margin_report "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set net [get_nets -quiet -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+    if {$net eq "" || [dict exists $within [get_full_name $net]]} continue
+    set flagged 0
+    foreach pin [get_pins -of_objects $net] {
+        if {[dict exists $over_limit [get_full_name $pin]]} {
+            set flagged 1
+            break
+        }
+    }
+    if {!$flagged} {
+        dict set within [get_full_name $net] $net
+    }
+}
+lappend held {*}[dict values $within]
+puts "ECO: [dict size $within] nets over the slew margin but within the data bound held out of repair_design"
 if {[llength $held] > 0} {
     set_dont_touch $held
 }

@@ -52,6 +52,13 @@ if {[info exists ::env(LAAGER_FINAL_TIMING)]} {
         report_checks -path_delay max -scenes $scene -format full_clock_expanded -fields {slew cap fanout} >> $report
         report_checks -path_delay min -scenes $scene -format full_clock_expanded -fields {slew cap fanout} >> $report
     }
+
+    # Data transitions against the flow's bound after the tree
+    source flow/data_transition.tcl
+    lassign [worst_data_slew [lsearch -all -inline $scenes *_slow]] slew pin
+    set figures [format "at slow: worst %.3f ns at %s, bound %.3f ns" $slew $pin [flow_data_transition]]
+    puts $summary "Data transition $figures"
+    puts "Final data transition $figures"
     close $summary
 
     sta::set_cmd_scene [lindex $scenes 0]

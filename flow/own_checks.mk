@@ -13,6 +13,9 @@ OWN_CHECKS_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 # The specification fixes the outline from the placed cell area
 OWN_CHECKS_PLACED_ODB ?= $(OWN_CHECKS_RESULTS)/3_place.odb
 
+# Sign-off's power by instance, for the spare registers' clock power
+OWN_CHECKS_POWER ?= build/signoff/laager/power/instances.tsv
+
 OWN_CHECKS = check-clock check-power-grid check-tm2-spacing check-utilization check-signal-layers check-spares
 
 # Rows own:NAME:KEY in signoff/pending leave a failing key of this
@@ -65,7 +68,7 @@ check-signal-layers:
 check-spares:
 	@mkdir -p $(OWN_CHECKS_WORK)
 	set -o pipefail; $(OWN_CHECKS_OPENROAD) -python scripts/check_spares.py $(OWN_CHECKS_ODB) \
-	    | tee $(OWN_CHECKS_WORK)/$@.log
+	    $(if $(wildcard $(OWN_CHECKS_POWER)),--power $(OWN_CHECKS_POWER)) | tee $(OWN_CHECKS_WORK)/$@.log
 
 # Activity of the testbench's decode pass: the sustained run gives the window
 # of its last pass, and a traced build of the same bench dumps that window

@@ -415,8 +415,9 @@ report("scan chain coverage", not faults and bool(registers),
        f"on one chain each", faults)
 
 # Registers without a scan input are the spare flops, which sit in no chain
-# and hold Q at 0 with CLK, RESET_B and D tied low. Lockup latches, which the
-# chain rules above count, and clock gates are left out.
+# and hold Q at 0 with RESET_B and D tied low. Their CLK is tied low too until
+# the tree stage joins it to the core clock. Lockup latches, which the chain
+# rules above count, and clock gates are left out.
 def tied_low(iterm):
     net = iterm.getNet()
     drivers = [pin.getInst() for pin in net.getITerms() if pin.isOutputSignal()] if net else []
@@ -431,14 +432,17 @@ unscanned = [inst for inst in instances
 spare_flops = [inst for inst in unscanned if re.fullmatch(r"spare_\d+_flop_\d+", inst.getName())]
 faults = [f"{plain(inst.getName())} ({inst.getMaster().getName()}) is in no chain and no spare"
           for inst in unscanned if inst not in spare_flops]
+clock_tree = any(inst.getName().startswith("clock_leaf_") for inst in instances)
+spare_low_pins = ("RESET_B", "D") if clock_tree else ("CLK", "RESET_B", "D")
 for inst in spare_flops:
-    low = [pin for pin in ("CLK", "RESET_B", "D") if inst.findITerm(pin) and tied_low(inst.findITerm(pin))]
-    if len(low) != 3:
-        faults.append(f"{inst.getName()} has {', '.join(sorted({'CLK', 'RESET_B', 'D'} - set(low)))} not tied low")
+    low = [pin for pin in spare_low_pins if inst.findITerm(pin) and tied_low(inst.findITerm(pin))]
+    if len(low) != len(spare_low_pins):
+        faults.append(f"{inst.getName()} has {', '.join(sorted(set(spare_low_pins) - set(low)))} not tied low")
     if inst.getName() in visits:
         faults.append(f"{inst.getName()} is on a chain")
 report("registers outside the chains", not faults,
-       f"{len(spare_flops)} spare flops, counted apart, in no chain and held at 0 by CLK, RESET_B and D tied low; "
+       f"{len(spare_flops)} spare flops, counted apart, in no chain and held at 0 by "
+       f"{', '.join(spare_low_pins[:-1])} and {spare_low_pins[-1]} tied low; "
        f"{len(unscanned) - len(spare_flops)} other registers without a scan input", faults)
 
 # No chain ends on a synchronizer's first stage

@@ -267,7 +267,7 @@ def check_run(label, reset_ns, dump, seconds, all_registers, registers, instance
             print(f"{line}: PASS")
 
     # Spare flops, placed after synthesis, hold Q at 0 from the start, since
-    # their clock and reset are tied low
+    # their reset is tied low
     if spares:
         moved = [name for name in spares
                  if any(value != "0" for value in map(trace.sampler(name), in_reset + released))]

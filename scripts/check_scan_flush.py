@@ -31,9 +31,9 @@ LOCKUP_STAGES = {"sg13g2_dllrq_1": 0, "sg13g2_dllr_1": 0}
 Q_DELAY_NS = 0.1
 
 # Spare flops for metal-only changes sit in no chain and hold Q at 0 with
-# these pins tied low
+# these pins tied low, while their CLK is on the core clock
 SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+")
-SPARE_LOW_PINS = ("CLK", "RESET_B", "D")
+SPARE_LOW_PINS = ("RESET_B", "D")
 
 PATTERN = "0011"
 MARKER_AT = 16

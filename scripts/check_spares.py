@@ -1,6 +1,10 @@
 """Spare cell groups and the CHIP_ID tie cells of a placed or routed database.
 
     openroad -python -exit scripts/check_spares.py DATABASE.odb [--reach UM] [--used NAME,...] [--chip-id VALUE]
+        [--power INSTANCES.tsv]
+
+--power takes sign-off's power table by instance and gives the spare
+registers' clock power from it.
 """
 
 import os
@@ -31,8 +35,9 @@ TIES = {"tiehi", "tielo"}
 # Liberty's fanout limit
 TIE_FANOUT = 8
 
-# The spare flop holds Q at 0
-FLOP_LOW_PINS = ("CLK", "RESET_B", "D")
+# The spare flop holds Q at 0, and its clock pin is tied low until the tree
+# stage joins it to an ungated core clock leaf
+FLOP_LOW_PINS = ("RESET_B", "D")
 
 CHIP_ID_TIES = 16
 CHIP_ID = 0x51D2
@@ -65,8 +70,14 @@ if "--chip-id" in arguments:
     index = arguments.index("--chip-id")
     chip_id = int(arguments[index + 1], 0)
     del arguments[index:index + 2]
+power_table = None
+if "--power" in arguments:
+    index = arguments.index("--power")
+    power_table = arguments[index + 1]
+    del arguments[index:index + 2]
 if len(arguments) != 1:
-    sys.exit("usage: check_spares.py DATABASE.odb [--reach UM] [--used NAME,...] [--chip-id VALUE]")
+    sys.exit("usage: check_spares.py DATABASE.odb [--reach UM] [--used NAME,...] [--chip-id VALUE] "
+             "[--power INSTANCES.tsv]")
 if not os.path.isfile(arguments[0]):
     fail_unread(f"no database {arguments[0]}")
 database = odb.dbDatabase.create()
@@ -150,6 +161,7 @@ for group, kind, inst in spares:
 
 # Inputs on the group's own ties, the flop's inputs low, outputs open, and
 # no tie over its fanout
+clock_tree = any(inst.getName().startswith("clock_leaf_") for inst in instances)
 for group, kind, inst in spares:
     name = inst.getName()
     if name in used:
@@ -159,6 +171,8 @@ for group, kind, inst in spares:
             continue
         pin = iterm.getMTerm().getName()
         net = iterm.getNet()
+        if kind == "flop" and pin == "CLK" and clock_tree:
+            continue
         if iterm.isInputSignal():
             driver = net_driver(net) if net is not None else None
             match = SPARE_NAME.fullmatch(driver.getName()) if driver is not None else None
@@ -197,32 +211,96 @@ if not registers:
 if not groups:
     faults.append("no spare cells")
 
-# A change that uses a spare register in an ungated core register's logic
-# hooks its clock to an ungated leaf with room under the fanout limit
-ungated_leaves = []
-for inst in instances:
-    if not inst.getName().startswith("clock_leaf_"):
-        continue
-    input_net = inst.findITerm("A").getNet()
-    driver = net_driver(input_net) if input_net is not None else None
-    output_net = inst.findITerm("X").getNet()
-    if driver is None or "lgcp" in driver.getMaster().getName() or output_net is None:
-        continue
-    if len(pin_loads(output_net, inst.findITerm("X"))) < TIE_FANOUT:
-        ungated_leaves.append(centre(inst))
-if ungated_leaves:
-    farthest_leaf = max((min(abs(gx - lx) + abs(gy - ly) for lx, ly in ungated_leaves), group)
-                        for group, kind, inst in spares if kind == "flop"
-                        for gx, gy in [centre(inst)])
-    print(f"ungated core clock leaves with room: {len(ungated_leaves)}, the farthest from a spare register "
-          f"{farthest_leaf[0]:.0f} um (group {farthest_leaf[1]})")
+# Each spare register on an ungated core clock leaf, the leaf's own
+# distance from it, and no clock gate between the leaf and the pad
+def clock_path(leaf):
+    """Cells from a leaf up to the clock's input pad, or None where a gate or a break lies between."""
+    path = [leaf]
+    inst = leaf
+    while len(path) < 32:
+        input_pin = inst.findITerm("A")
+        net = input_pin.getNet() if input_pin is not None else None
+        driver = net_driver(net) if net is not None else None
+        if driver is None or "lgcp" in driver.getMaster().getName():
+            return None
+        path.append(driver)
+        if driver.getMaster().getName().startswith("sg13g2_IOPad"):
+            return path
+        inst = driver
+    return None
+
+
+flop_leaves = []
+if clock_tree:
+    for group, kind, inst in spares:
+        if kind != "flop":
+            continue
+        net = inst.findITerm("CLK").getNet()
+        leaf = net_driver(net) if net is not None else None
+        path = clock_path(leaf) if leaf is not None and leaf.getName().startswith("clock_leaf_") else None
+        if path is None or path[-1].getName() != "pad_core_clk":
+            faults.append(f"{inst.getName()}/CLK is not on an ungated core clock leaf")
+            continue
+        lx, ly = centre(leaf)
+        fx, fy = centre(inst)
+        flop_leaves.append((abs(lx - fx) + abs(ly - fy), inst.getName(), leaf.getName(), len(path) - 1))
+    for distance, name, leaf, stages in sorted(flop_leaves, key=lambda item: item[1]):
+        print(f"spare register {name} on {leaf}, {distance:.1f} um away, {stages} cells below the pad")
+    if flop_leaves:
+        farthest = max(flop_leaves)
+        print(f"spare registers on ungated core clock leaves: {len(flop_leaves)}, "
+              f"the farthest leaf {farthest[0]:.1f} um from {farthest[1]}")
 else:
-    print("ungated core clock leaves with room: none found (no core clock tree in this database)")
+    print("spare registers: CLK tied low, no core clock tree in this database yet")
+
+
+# Clock power of the spare registers: the registers themselves and the
+# clock cells whose sinks are all spare registers
+def clock_sinks(inst, depth=0):
+    output = inst.findITerm("X") or inst.findITerm("GCLK")
+    net = output.getNet() if output is not None else None
+    if net is None or depth > 32:
+        return []
+    sinks = []
+    for load in pin_loads(net, output):
+        if load.getInst().getName().startswith("clock_"):
+            sinks += clock_sinks(load.getInst(), depth + 1)
+        else:
+            sinks.append(load.getInst().getName())
+    return sinks
+
+
+if power_table is not None and flop_leaves:
+    try:
+        with open(power_table) as table:
+            rows = [line.rstrip("\n").split("\t") for line in table]
+        header = rows[0]
+        power = {row[0]: float(row[header.index("total_w")]) for row in rows[1:] if len(row) == len(header)}
+    except (OSError, ValueError, IndexError) as error:
+        power = None
+        faults.append(f"sign-off's power table {power_table} can't be read: {error}")
+    if power is not None:
+        spare_names = {name for _, name, _, _ in flop_leaves}
+        own_cells = [inst.getName() for inst in instances if inst.getName().startswith("clock_")
+                     and (sinks := clock_sinks(inst)) and set(sinks) <= spare_names]
+        missing = [name for name in sorted(spare_names) + own_cells if name not in power]
+        if missing:
+            faults.append(f"{len(missing)} spare clock cells missing from {power_table}, first {missing[0]}")
+        else:
+            registers_w = sum(power[name] for name in spare_names)
+            cells_w = sum(power[name] for name in own_cells)
+            print(f"spare register clock power: {registers_w * 1e6:.1f} uW in the {len(spare_names)} registers, "
+                  f"{cells_w * 1e6:.1f} uW in the {len(own_cells)} clock cells that serve only them "
+                  f"({(registers_w + cells_w) * 1e3:.3f} mW in all, sign-off's power table)")
+elif power_table is None and flop_leaves:
+    print("spare register clock power: no figure, no sign-off power table given")
 
 worst_kind = max(largest, key=lambda kind: largest[kind][0]) if largest else None
 summary = f"{len(groups)} groups, {len(spares)} cells of {area:,.0f} um2"
 if worst_kind:
     summary += f", largest register distance {largest[worst_kind][0]:.0f} um ({worst_kind}) of {reach_um:g} um"
+if flop_leaves:
+    summary += f", {len(flop_leaves)} spare registers on ungated leaves up to {max(flop_leaves)[0]:.0f} um away"
 for fault in faults[:LISTED]:
     print(f"  {fault}")
 print(f"spare_cells: {'PASS' if not faults else 'FAIL'} {summary}"

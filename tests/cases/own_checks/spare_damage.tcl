@@ -1,5 +1,6 @@
 # A copy of a database with one spare removed, one spare tie cut off from
-# the inputs that it ties, and one CHIP_ID tie cell no longer dont_touch and
+# the inputs that it ties, one spare register's clock pin taken off its
+# clock leaf and tied low again, and one CHIP_ID tie cell no longer dont_touch and
 # driving a second read-logic input, taken from a tie of the other value, for
 # check_spares.py to fail on
 #   LAAGER_DB=build/laager/results/ihp-sg13g2/laager/base/6_final.odb \
@@ -19,6 +20,9 @@ proc spare { name } {
 
 odb::dbInst_destroy [spare spare_0_mux2_0]
 [[spare spare_1_tielo_1] findITerm L_LO] disconnect
+set clock_pin [[spare spare_2_flop_0] findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect [[[spare spare_2_tielo_1] findITerm L_LO] getNet]
 
 # A load of a tie of the other value moves to the first tie
 set chip_id_ties {}
@@ -59,6 +63,6 @@ foreach iterm [[[tie_output $second] getNet] getITerms] {
 }
 $load disconnect
 $load connect [[tie_output $first] getNet]
-puts "Removed spare_0_mux2_0, cut spare_1_tielo_1 off, moved [[$load getInst] getName]/[[$load getMTerm] getName] to [$first getName]"
+puts "Removed spare_0_mux2_0, cut spare_1_tielo_1 off, tied spare_2_flop_0/CLK low, moved [[$load getInst] getName]/[[$load getMTerm] getName] to [$first getName]"
 
 write_db $::env(LAAGER_BAD_DB)
