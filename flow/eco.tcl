@@ -17,7 +17,7 @@ foreach corner $::env(CORNERS) {
         read_liberty $file
     }
 }
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/$::env(LAAGER_ECO_DB).odb
 set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1

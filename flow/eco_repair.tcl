@@ -258,18 +258,19 @@ foreach line [split $report "\n"] {
     dict set detours [$net getName] $driver
 }
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set prefix [expr {$::env(LAAGER_ECO_ROUND) == 1 ? "eco_detour" : "eco$::env(LAAGER_ECO_ROUND)_detour"}]
 set index 0
 dict for {name driver} $detours {
-    set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master eco_detour_$index]
+    set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master ${prefix}_$index]
     $buffer setLocation {*}[[$driver getInst] getLocation]
     $buffer setPlacementStatus PLACED
     set net [$driver getNet]
-    set input [odb::dbNet_create [ord::get_db_block] eco_detour_${index}_net]
+    set input [odb::dbNet_create [ord::get_db_block] ${prefix}_${index}_net]
     $driver disconnect
     $driver connect $input
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $net
-    puts "ECO: sg13g2_buf_8 eco_detour_$index at the driver of $name"
+    puts "ECO: sg13g2_buf_8 ${prefix}_$index at the driver of $name"
     incr index
 }
 if {$index > 0} {
