@@ -267,9 +267,10 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
        change in another clock domain moves ``CLK``.
      - ``spare_cells`` gives each spare register's leaf and its distance and
        fails where a ``CLK`` is not on an ungated core leaf (seen on
-       ``spare_damage.tcl``'s copy). ``dev-4``, tree stage: 23 spare
-       registers on ungated leaves, the farthest leaf 124 um away. The load
-       enable is specification text only.
+       ``spare_damage.tcl``'s copy). ``check20-1``: 23 spare registers on
+       ungated core leaves, the farthest leaf 118 um away, 0.272 mW of clock
+       power with the 45 clock cells that serve only them. The load enable
+       is specification text only.
    * - R27, utilization with spares (revision 2.0)
      - 52.5% of the free area is 1,114,779 um2. 1.0 placed 1,104,019 um2,
        2.0's RTL synthesizes to about 6,000 um2 more logic without buffers,
@@ -304,10 +305,10 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
        in the core clock domain adds no wire at ``CLK``, since the tree
        stage has clocked it from a leaf of its own (R26), so only its ``D``
        and ``RESET_B`` hookups count.
-     - ``spare_cells`` for the clocking (``dev-4``: the farthest spare
-       register's leaf 124 um away, routed by the flow with its antenna
-       repair). Specification text for the change itself; the antenna check
-       of that change's own sign-off
+     - ``spare_cells`` for the clocking (``check20-1``: the farthest spare
+       register's leaf 118 um away, routed by the flow with its antenna
+       repair, and sign-off's antenna check passed). Specification text for
+       the change itself; the antenna check of that change's own sign-off
    * - R30, reset of a used spare register (revision 2.0)
      - The draft gave the fanout rule for ``CLK`` only. On 1.0's database 98
        of the 194 drivers of register ``RESET_B`` pins already drive eight,

@@ -1188,7 +1188,20 @@ Flow
   it. The bound is the index below that step, and repair keeps the flow's
   slew margin under it. Placement keeps the Liberty's limit, since the bound
   added 270 buffers there (3,956 um2), which the utilization has no room for.
-  Sign-off's constraints are unchanged.
+  Sign-off's constraints are unchanged. The ECO's own repairs hold the same
+  bound, which it reads from the flow's constraints, and a routed net that
+  meets the bound as extracted keeps its wires even inside the slew margin.
+- The tree stage clocks the spare registers (section *Spare cells*), splits
+  a node whose sinks would need more than eight leaves of 200 um or less,
+  and never puts sinks from either side of an SRAM row on one node or leaf.
+  A register pair across ``u_bank_b3`` under one gate clone gave 205 fF of
+  wire round the SRAM and 0.7 ns of extra latency at global routing in
+  ``dev-4``, and as one leaf it had given ``rel20-2``'s clock-pin slew miss.
+- After the tree and after global routing, ``flow/mode_report.tcl`` times
+  ``rst_n``'s recovery and removal in each of sign-off's modes at both
+  corners and stops the flow on a removal miss. ``rel20-2``'s miss of
+  0.150 ns in shift first showed at global routing, where a detour buffer
+  had sped up ``rst_n``'s net.
 - Nets that cross an SRAM row are buffered after global routing. The
   global-route hook sets the routing layers' resistance and capacitance to
   figures fitted to sign-off's extraction of 1.0 (the platform's figures gave
@@ -1218,6 +1231,11 @@ Flow
   would then be over 0.18 ns of slew, and undoes a round that widens the
   skew. On 1.0's database it took the skew from 0.506 to 0.379 ns, against
   the aim of 0.45 ns, for 8 ps of setup. The limit of 0.6 ns stands.
+- Sign-off extracts the ECO's result, and where its slack check still fails
+  an item, a second round repairs on that extraction. The first round
+  judges the nets that it changes on placement estimates, and in
+  ``check20-1`` two scan inputs whose capture clock it had resized missed
+  hold at fast by 0.023 ns once routed, where the round had seen +0.050 ns.
 
 ECO 1's files
 ~~~~~~~~~~~~~
