@@ -98,6 +98,7 @@ set window 0.42
 set step 0.08
 set best ""
 set trimmed 0
+set swaps 0
 for {set round 1} {$round <= 5} {incr round} {
     array unset arrival
     foreach sink $core_sinks {
@@ -123,6 +124,7 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$best ne "" && $skew >= $best} {
         foreach {inst master} $moved {
             $inst swapMaster $master
+            incr swaps
         }
         puts "ECO: clock trim round [expr {$round - 1}] undone"
         incr trimmed [expr {-[llength $moved] / 2}]
@@ -152,6 +154,7 @@ for {set round 1} {$round <= 5} {incr round} {
         } else continue
         if {$index < 0 || $index >= [llength $sizes]} continue
         $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $sizes $index]]
+        incr swaps
         lappend moved $inst [[ord::get_db] findMaster $master]
         puts "ECO: clock trim [$inst getName] from $master to sg13g2_buf_[lindex $sizes $index]"
     }
@@ -166,6 +169,7 @@ for {set round 1} {$round <= 5} {incr round} {
         }
         if {$slew > 0.18} {
             $inst swapMaster $master
+            incr swaps
             puts [format "ECO: clock trim %s back to %s, %.3f ns at slow at its clock pins" \
                 [$inst getName] [$master getName] $slew]
         }
@@ -174,8 +178,13 @@ for {set round 1} {$round <= 5} {incr round} {
     if {[llength $moved] == 0} break
     incr trimmed [expr {[llength $moved] / 2}]
 }
-if {$trimmed > 0} {
+# Any swap, an undone one too, leaves the estimator out of step with the
+# cells until the parasitics are read again: check20-2's second round undid
+# its only trim round and stopped in repair_design with EST-0104.
+if {$swaps > 0} {
     eco_read_parasitics
+}
+if {$trimmed > 0} {
     eco_report "after the clock trim"
 }
 
