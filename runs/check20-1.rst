@@ -59,15 +59,30 @@ again. Setup was +0.395 ns at slow, hold at slow +0.124 ns.
 
 Every other check of the design passed: lock, design, size, structure,
 antenna, equiv, placement, macros, parasitics, bench (17 of 17), electrical,
-corners, coverage, exceptions, sdc, constrained, routing, grid, power, ir,
-gatesim (24 of 24), mutants, lvs (24 of 24) and rtl. The spare registers'
+corners, coverage, exceptions, sdc, constrained, routing, grid, power
+(169.4 mW), ir, gatesim (24 of 24), mutants, lvs (24 of 24), rtl, goals, and
+drc with the kit's full deck, extra rules included, since this was not a
+release run (3 of 3, 4,654 s, GDS MD5 379542963c094290ec9eef0734e084aa).
+The worst clock pin at typical had 108.8 ps of slew (limit 150 ps,
+``rel20-2`` 170.3 ps), at ``entry_store[65].word[29]``, over 11,011 clock
+pins with the spare registers. The record check was open under its pending
+row, with setup (+0.395 ns against 1.0's +0.128 ns) and the excepted
+endpoints (504 against 502) outside their tolerance. The spare registers'
 clock power, from sign-off's power table, is 0.272 mW (142 uW in the 23
 registers and 130 uW in the 45 clock cells that serve only them), and their
 leaves lie up to 118 um from them.
+
+The project's own checks passed: clock insertion 2.505 ns and skew
+0.441 ns at slow (aim 0.45 ns, ``rel20-2`` 0.465 ns), IR drop 1.287%,
+supply current density 36.1% of the limit, TopMetal2 5.00 um, utilization
+52.4%, signal layers, ``spare_cells`` and ``chip_id_ties``.
 
 Fix
 ---
 
 The ECO stage now has sign-off extract the first round's result and, where
-slack still fails an item, repairs again on that extraction (10ecb1b). That
-is ``check20-2``.
+slack still fails an item, repairs again on that extraction (10ecb1b). Its
+first try, ``check20-2`` in a copy of this build folder, stopped in the
+second round with EST-0104: that round undid its only clock trim round and
+did not read the parasitics again (fixed in f63e4ce). ``check20-3`` runs
+the ECO and the finish stage again from this run's routed database.
