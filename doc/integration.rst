@@ -458,8 +458,9 @@ The chains are stitched by placement, so their lengths come from 2.0's own
 run and the tester takes them from that run's ``scan_chains.txt`` report.
 They hold the four ``REJECT`` registers and the registers that 2.0 adds for
 the result buffer's write select. 2.0 also carries spare cells for later
-metal-only changes. Their registers are in no chain, are held in reset with
-their clocks tied low, and are not seen at any pin.
+metal-only changes. Their 23 registers are in no chain, run on the core
+clock while held in reset, and are not seen at any pin. They add 0.27 mW of
+clock power.
 
 2.0's port timing is the same target as 1.0's and is shown by 2.0's own
 sign-off, whose status the README gives.

@@ -40,7 +40,8 @@ Sign-off
 
 Every check that ``rel20-2`` failed for a cause of the design now passes:
 crossings (the merged Gray bit is listed), slack for ``rst_n`` recovery and
-removal in every mode and corner (removal at least +0.14 ns), and clocks.
+removal in every mode and corner (removal +0.105 ns at worst, in shift at
+fast), and clocks.
 Their pending rows failed only because nothing failed under them, and they
 left ``signoff/pending`` after this run. One new miss came in, hold at the
 fast corner on two scan inputs:
