@@ -308,3 +308,53 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - deck clean (release), router clean
      - 67,500 cells, 1.253 mm2, 170.2 mW; SIGNOFF FAIL, 26 checks pass, crossings, slack, clocks and record fail; every own check passes
      - ``rel20-2.rst``
+   * - ``dev-4``
+     - fc205d4's tree stage without the SRAM-row rule
+     - tree stage and global routing on rel20-2's placement
+     - +0.085 (sign-off's function mode)
+     - 0.00
+     - +0.324 removal, every mode
+     - 0
+     - not routed
+     - spare registers on the core clock; one node across ``u_bank_b3``, core skew 1.60 ns at global routing
+     - ``dev-4.rst``
+   * - ``dev-5``
+     - fc205d4
+     - tree stage and global routing on rel20-2's placement
+     - +0.057 (sign-off's function mode)
+     - 0.00
+     - +0.251 removal, every mode
+     - 0
+     - not routed
+     - 1,080 clones, 2,213 core leaves, widest 199.7 um; core skew 0.87 ns at global routing
+     - ``dev-4.rst``
+   * - ``check20-1``
+     - fc205d4
+     - ``make signoff`` from an empty folder
+     - +0.395 (sign-off)
+     - 0.00 (sign-off)
+     - -0.023 hold at fast (sign-off), removal met
+     - 0
+     - full deck clean, router clean
+     - 67,156 cells, 1.245 mm2, 169.4 mW; SIGNOFF FAIL on hold at fast (2 endpoints) and pending rows; every own check passes
+     - ``check20-1.rst``
+   * - ``check20-2``
+     - 10ecb1b
+     - ECO with a second round, on check20-1's routed database
+     -
+     -
+     -
+     -
+     -
+     - stopped in the second round with EST-0104
+     - ``check20-1.rst``
+   * - ``check20-3``
+     - f63e4ce
+     - ECO (two rounds) and finish on check20-1's routed database; ``signoff run --record``
+     - +0.395 (sign-off)
+     - 0.00 (sign-off)
+     - +0.052 hold at fast (sign-off)
+     - 0
+     - full deck clean, router clean
+     - 67,170 cells, 1.246 mm2, 169.4 mW; SIGNOFF FAIL on its own record row only, 29 checks pass; every own check passes; recorded in ``runs/signoff.csv``
+     - ``check20-3.rst``
