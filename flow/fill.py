@@ -87,6 +87,12 @@ def fill_in_passes(top, region, passes, margin):
         remaining = left
 
 
+def piece_key(polygon):
+    """Orders fill pieces by their lower left corner, then by their points."""
+    box = polygon.bbox()
+    return (box.bottom, box.left, box.top, box.right, polygon.to_s())
+
+
 def snap_to_grid(top, cells):
     """Per-polygon fill can place a cell off the 5 nm grid. It is moved by at
     most 2.5 nm in x and y, which the clearances above leave room for."""
@@ -215,7 +221,12 @@ for name, layer, clearance, pitch, gap in METALS:
         _output(pieces, opened.not_interacting(faults.polygons(1)).rectilinear)
     """)
     processor.execute(f"{name} fill")
-    top.shapes(layout.layer(layer, FILLER)).insert(pieces)
+    # Tiles finish in any order when threads share them, so the pieces are
+    # put in order of position before they go into the layout: the GDS then
+    # comes out the same at every run.
+    shapes = top.shapes(layout.layer(layer, FILLER))
+    for piece in sorted(pieces.each(), key=piece_key):
+        shapes.insert(piece)
     print(f"{name} filled at {time.time() - start:.0f} s")
 
 # TopMetal1 and TopMetal2
@@ -256,5 +267,8 @@ for name, layer in [("Activ", 1), ("GatPoly", 5)] + [(row[0], row[1]) for row in
 if empty:
     raise RuntimeError(f"no fill placed on {', '.join(empty)}")
 
-layout.write(output)  # noqa: F821
+# Without write dates, equal layouts give equal files
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)  # noqa: F821
 print(f"wrote {output} in {time.time() - start:.0f} s")  # noqa: F821
