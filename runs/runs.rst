@@ -358,3 +358,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - full deck clean, router clean
      - 67,170 cells, 1.246 mm2, 169.4 mW; SIGNOFF FAIL on its own record row only, 29 checks pass; every own check passes; recorded in ``runs/signoff.csv``
      - ``check20-3.rst``
+   * - ``rel20-3``
+     - bdd94db
+     - release 2.0: ``make signoff SIGNOFF_ARGS=--release`` from an empty folder, then the full DRC deck on its GDS
+     - +0.395 (sign-off)
+     - 0.00 (sign-off)
+     - +0.052 hold at fast (sign-off), removal +0.105
+     - 0
+     - release deck clean, full deck clean (863 rules, 3,620 s), router clean
+     - 67,170 cells, 1.246 mm2, 169.4 mW; SIGNOFF PASS laager, 30 checks; every own check, gate check and floorplan rule passes; final database equal to ``check20-3``'s
+     - ``rel20-3.rst``
