@@ -267,8 +267,8 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
        change in another clock domain moves ``CLK``.
      - ``spare_cells`` gives each spare register's leaf and its distance and
        fails where a ``CLK`` is not on an ungated core leaf (seen on
-       ``spare_damage.tcl``'s copy). ``check20-1``: 23 spare registers on
-       ungated core leaves, the farthest leaf 118 um away, 0.272 mW of clock
+       ``spare_damage.tcl``'s copy). ``check20-1`` and the release run
+       ``rel20-3``: 23 spare registers on ungated core leaves, the farthest leaf 118 um away, 0.272 mW of clock
        power with the 45 clock cells that serve only them. The load enable
        is specification text only.
    * - R27, utilization with spares (revision 2.0)
@@ -305,7 +305,7 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
        in the core clock domain adds no wire at ``CLK``, since the tree
        stage has clocked it from a leaf of its own (R26), so only its ``D``
        and ``RESET_B`` hookups count.
-     - ``spare_cells`` for the clocking (``check20-1``: the farthest spare
+     - ``spare_cells`` for the clocking (``check20-1`` and ``rel20-3``: the farthest spare
        register's leaf 118 um away, routed by the flow with its antenna
        repair, and sign-off's antenna check passed). Specification text for
        the change itself; the antenna check of that change's own sign-off
