@@ -187,6 +187,14 @@ modulus. IHP flip-flops have no enable, so each entry has its own clock gate. Th
 sustained run prints ``result_fifo_peak`` beside ``decode_cycles`` and must
 show that the pass never stalls while ``res_ready`` is high.
 
+``result_window`` keeps two counts of windows. The windows still to be written
+decide the source-0 writes and where the sequence's own window falls. The
+windows still owed at the port give ``STATUS.WINDOWS_OWED`` and the limit of
+255, and they drop only when the last pair of a window has left the buffer's
+head for the output register. The pixel side of ``res_fifo`` counts those
+departures modulo 1,024 and toggles a level at each window's last pair, which
+reaches the core through a two-stage synchronizer.
+
 With one lane the pass makes a pair every second core cycle (17.4 ns), slower
 than the port drains, and 16 entries are enough. The single ``dec_lane`` then
 sits in the central band with a registered read path from each channel. It
@@ -425,6 +433,10 @@ is 1 and ``core_clk`` runs at 25 MHz. Test clock muxes at the roots of the
 ``pix_clk`` and ``ring_clk`` trees then put every register on ``core_clk``, the
 clock gates are held open and the reset synchronizers are bypassed. ``scan_en``
 is left free in the constraints, so both shift and capture paths are timed.
+The chip reads ``scan_en`` only through one AND gate with ``test_mode``
+(``u_scan_enable``, behind the two pads), which drives every scan select and
+the clock gates' test enable, so a high ``scan_en`` in function changes
+nothing.
 
 ``res_clk`` is ``pix_clk`` forwarded through the same kind of 16 mA pad as the
 results and from the same branch of the ``pix_clk`` tree as the ``res_tx``
@@ -434,8 +446,9 @@ of ``pix_rx``, whose hold against the 0 ns early bound of the pixel inputs
 depends on a small tree latency, and a long branch across the central band to
 ``res_fifo`` and ``res_tx``.
 
-Clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en`` or
-``test_mode``) sit on every bank, every lane and every ``res_fifo`` entry. A
+Clock gates (``sg13g2_slgcp_1``, test enable from ``test_mode`` or the
+qualified scan enable) sit on every bank, every lane and every ``res_fifo``
+entry. A
 bank's gate clocks its SRAM and its registers, and the SRAM's clock pin must
 not be later than its read register's.
 

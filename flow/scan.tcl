@@ -6,19 +6,18 @@ source flow/checks.tcl
 
 scan_replace
 
-# The enable comes from the scan_en pad. Until the chains are stitched, each
-# flip-flop's scan input takes its own output, which leaves no scan pin
-# floating.
+# The scan select is scan_en qualified by test_mode, from the AND gate that
+# the RTL places behind the two pads, so scan_en is never read in function.
+# Until the chains are stitched, each flip-flop's scan input takes its own
+# output, which leaves no scan pin floating.
 set block [ord::get_db_block]
-set scan_enable ""
-foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-    set core_side [[$iterm getInst] findITerm p2c]
-    if {[[$iterm getMTerm] getName] eq "pad" && $core_side ne "NULL"} {
-        set scan_enable [$core_side getNet]
-    }
+set scan_gate [$block findInst u_scan_enable]
+if {$scan_gate eq "NULL"} {
+    utl::error FLW 110 "No scan enable gate u_scan_enable"
 }
-if {$scan_enable eq ""} {
-    utl::error FLW 110 "No pad found on port scan_en"
+set scan_enable [[$scan_gate findITerm X] getNet]
+if {$scan_enable eq "NULL"} {
+    utl::error FLW 111 "The scan enable gate drives no net"
 }
 
 set replaced 0

@@ -333,7 +333,9 @@ module frame_seq #(
         end
     end
 
-    assign sequencer_idle         = ~sequence_active & (pass_state == PASS_IDLE) & ~clearing;
+    // A start accepted in this cycle already counts, so that a BIST_START
+    // arriving with it is refused rather than run beside the sequence
+    assign sequencer_idle         = ~sequence_active & (pass_state == PASS_IDLE) & ~clearing & ~start_accepted;
     assign status_sequence_active = sequence_active;
     assign status_pass_active     = (pass_state != PASS_IDLE);
 

@@ -36,6 +36,7 @@ module laager_chip (
     logic        rst_n_core;
     logic        test_mode_core;
     logic        scan_en_core;
+    logic        scan_enable;
     logic [17:0] res_d0_core;
     logic [17:0] res_d1_core;
     logic        res_valid_core;
@@ -181,6 +182,15 @@ module laager_chip (
         .data            (res_valid_selected)
     );
 
+    // scan_en is read only in test mode. This gate drives the clock gates'
+    // test enable and, once the flow has inserted scan, every scan select.
+    (* keep *)
+    sg13g2_and2_1 u_scan_enable (
+        .A (scan_en_core),
+        .B (test_mode_core),
+        .X (scan_enable)
+    );
+
     // Core
     laager_core u_core (
         .core_clk   (core_clk_core),
@@ -188,7 +198,7 @@ module laager_chip (
         .ring_clk   (ring_clk_core),
         .rst_n      (rst_n_core),
         .test_mode  (test_mode_core),
-        .scan_en    (scan_en_core),
+        .scan_en    (scan_enable),
         .pix_d0     (pix_d0_core),
         .pix_d1     (pix_d1_core),
         .pix_fval   (pix_fval_core),

@@ -112,6 +112,7 @@ module laager_core #(
     logic        windows_full;
     logic        pass_ready;
     logic [7:0]  free_entries;
+    logic        window_sent;
     logic        write_valid;
     logic [35:0] write_data;
     logic        fifo_valid;
@@ -582,6 +583,7 @@ module laager_core #(
         .lane_result0   (result0),
         .lane_result1   (result1),
         .free_entries   (free_entries),
+        .window_sent    (window_sent),
         .write_valid    (write_valid),
         .write_data     (write_data),
         .windows_owed   (status_windows_owed),
@@ -596,6 +598,7 @@ module laager_core #(
         .write_valid  (write_valid),
         .write_data   (write_data),
         .free_entries (free_entries),
+        .window_sent  (window_sent),
         .pix_clock    (pix_clock),
         .pix_rst_n    (pix_rst_n),
         .read_ready   (fifo_ready),

@@ -4,9 +4,12 @@
 // enable, which we take from registered one-hot row and column selects of the
 // write index, so no wide compare sits behind the gates. free_entries is
 // registered and counted against the synchronized read pointer, so it may
-// under-report for a few cycles but never over-reports.
+// under-report for a few cycles but never over-reports. window_sent pulses on
+// the core side once the last pair of a window has left the head for the
+// port's output register.
 module res_fifo #(
-    parameter int DEPTH = 160
+    parameter int DEPTH = 160,
+    parameter int WINDOW_PAIRS = 1024
 ) (
     input  logic        core_clock,
     input  logic        core_rst_n,
@@ -14,6 +17,7 @@ module res_fifo #(
     input  logic        write_valid,
     input  logic [35:0] write_data,
     output logic [7:0]  free_entries,
+    output logic        window_sent,
     input  logic        pix_clock,
     input  logic        pix_rst_n,
     input  logic        read_ready,
@@ -178,5 +182,41 @@ module res_fifo #(
                 read_data <= entry_words[read_index];
         end
     end
+
+    // Windows sent. Every pair in the buffer belongs to a window of
+    // WINDOW_PAIRS in order, so a toggle at each window's last departure
+    // tells the core side. Window ends are far more than three core cycles
+    // apart at the port, so the toggle crosses on a plain synchronizer.
+    logic [$clog2(WINDOW_PAIRS)-1:0] sent_pairs;
+    logic                            sent_toggle;
+    logic                            sent_seen;
+    logic                            sent_seen_last;
+
+    always_ff @(posedge pix_clock or negedge pix_rst_n) begin
+        if (!pix_rst_n) begin
+            sent_pairs  <= '0;
+            sent_toggle <= 1'b0;
+        end else if (read_valid && read_ready) begin
+            sent_pairs <= sent_pairs + 1'b1;
+            if (sent_pairs == $bits(sent_pairs)'(WINDOW_PAIRS - 1))
+                sent_toggle <= ~sent_toggle;
+        end
+    end
+
+    synchronizer u_sent_sync (
+        .clock    (core_clock),
+        .reset_n  (core_rst_n),
+        .data_in  (sent_toggle),
+        .data_out (sent_seen)
+    );
+
+    always_ff @(posedge core_clock or negedge core_rst_n) begin
+        if (!core_rst_n)
+            sent_seen_last <= 1'b0;
+        else
+            sent_seen_last <= sent_seen;
+    end
+
+    assign window_sent = sent_seen ^ sent_seen_last;
 
 endmodule

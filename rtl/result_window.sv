@@ -3,6 +3,7 @@
 // the order of their starts. The window of the accepted sequence in progress
 // waits at the head until its decode pass fills it from the lanes; every other
 // window, and the rest of a window that a restart cuts, is written as zeros.
+// A window stays owed until the buffer reports its last pair sent.
 module result_window #(
     parameter int DECODE_LANES = 2,
     parameter int RESULT_DEPTH = 160
@@ -26,6 +27,7 @@ module result_window #(
     // verilator lint_on UNUSEDSIGNAL
 
     input  logic [7:0]  free_entries,
+    input  logic        window_sent,
     output logic        write_valid,
     output logic [35:0] write_data,
 
@@ -35,6 +37,7 @@ module result_window #(
 );
 
     logic [7:0]  owed;
+    logic [7:0]  unwritten;
     logic        pending;
     logic [7:0]  ahead;
     logic        ahead_zero;
@@ -46,7 +49,7 @@ module result_window #(
     logic [35:0] pair_data;
     logic        zero_write;
     logic        start_window;
-    logic [7:0]  owed_after_done;
+    logic [7:0]  unwritten_after_done;
     logic [7:0]  occupancy;
 
     assign pass_ready   = pending & ahead_zero;
@@ -88,20 +91,25 @@ module result_window #(
     end
 
     // Writes into the result buffer
-    assign zero_write  = (owed != 8'd0) & ~head_decoded & ~pass_ready & (free_entries != 8'd0);
+    assign zero_write  = (unwritten != 8'd0) & ~head_decoded & ~pass_ready & (free_entries != 8'd0);
     assign write_valid = zero_write | (head_decoded & pair_valid);
     assign write_data  = head_decoded ? pair_data : 36'd0;
     assign window_done = write_valid & (pair_count == 10'd1023);
 
-    assign start_window    = start_accepted | start_dropped;
-    assign owed_after_done = owed - 8'(window_done);
+    assign start_window         = start_accepted | start_dropped;
+    assign unwritten_after_done = unwritten - 8'(window_done);
 
+    // Windows still to be written, and windows still to be sent
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            unwritten  <= 8'd0;
             owed       <= 8'd0;
             pair_count <= 10'd0;
         end else begin
-            owed <= owed_after_done + 8'(start_window);
+            assert (unwritten <= owed);
+
+            unwritten <= unwritten_after_done + 8'(start_window);
+            owed      <= owed - 8'(window_sent) + 8'(start_window);
             if (write_valid)
                 pair_count <= pair_count + 10'd1;
         end
@@ -130,8 +138,8 @@ module result_window #(
 
                 if (start_accepted) begin
                     pending    <= 1'b1;
-                    ahead      <= owed_after_done;
-                    ahead_zero <= (owed_after_done == 8'd0);
+                    ahead      <= unwritten_after_done;
+                    ahead_zero <= (unwritten_after_done == 8'd0);
                 end else if (sequence_bad || pass_start) begin
                     pending <= 1'b0;
                 end else if (window_done && pending) begin

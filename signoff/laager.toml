@@ -108,6 +108,12 @@ reason = "Gray-coded FIFO pointers and the lost-frame Gray count, one bit changi
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_res_fifo.sent_toggle"]
+to = ["u_core.u_res_fifo.u_sent_sync.stage1"]
+reason = "a level that toggles once per window sent at the result port, at least 1,024 pix_clk cycles apart, into a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_regs.write_request", "u_core.u_regs.write_acknowledge",
     "u_core.u_regs.status_request", "u_core.u_regs.status_acknowledge"]
 reason = "four-phase request and acknowledge levels of the register ring's write and status handshakes"

@@ -41,6 +41,16 @@ module sg13g2_mux2_1 (
 
 endmodule
 
+module sg13g2_and2_1 (
+    output logic X,
+    input  logic A,
+    input  logic B
+);
+
+    assign X = A & B;
+
+endmodule
+
 module sg13g2_tiehi (
     output logic L_HI
 );
