@@ -156,16 +156,20 @@ The sensor must keep these gaps:
      - 2 cycles
    * - ``pix_fval`` rise after a sequence start
      - 2 cycles
-   * - first frame after the last frame of a sequence that was accepted
-     - the decode pass, 1,100 ``pix_clk`` cycles after the fall of ``pix_fval``
-       with two decode lanes and 2,000 with one
+   * - next sequence start after the last frame of a sequence that was
+       accepted
+     - 1,100 ``pix_clk`` cycles after the fall of ``pix_fval`` with two decode
+       lanes and 2,000 with one
 
 A frame that holds more than 2,048 pixels keeps the first 2,048, and the rest
 are discarded. A frame with any other count than 2,048 is a frame error: its
 sequence becomes bad, ``ERRORS.FRAME_ERROR`` is set and ``FRAME_ERROR_COUNT``
 counts it. The pixel FIFO holds 16 entries, and a pair that finds it full is
-lost, sets ``ERRORS.PIXEL_OVERFLOW`` and makes the frame a frame error. This
-can't happen at 100 MHz with ``core_clk`` at 115 MHz.
+lost, sets ``ERRORS.PIXEL_OVERFLOW`` and makes the frame a frame error.
+While it is full, the pixel side holds back one frame end and one sequence
+start, and any further one is lost. A ``core_clk`` stop across two frame ends
+therefore leaves the sequence active until the next start or a restart. The
+FIFO can't fill with ``pix_clk`` at 100 MHz and ``core_clk`` at 115 MHz.
 
 Sequences and windows
 ---------------------
@@ -193,7 +197,8 @@ running. What happens to a start depends on the sequence before it:
 
 A dropped start sets ``ERRORS.SEQUENCE_DROPPED``, counts in ``DROP_COUNT``, and
 its frames are ignored. Frames that arrive when no sequence is accepted, and
-frames after the 30th, are ignored and set ``ERRORS.STRAY_FRAME``.
+frames after the 30th, are ignored and set ``ERRORS.STRAY_FRAME``, except
+where the pixel port ignores its input.
 
 An accepted sequence with 30 good frames is decoded: the decode pass reads and
 clears all 2,048 state words of both projectors and writes its window. The
@@ -270,7 +275,8 @@ within that distance.
 The decode of one projector's word runs in these steps.
 
 1. The projector is valid when ``count`` is 15, ``saturated`` is 0 and
-   ``modulation >= MIN_MODULATION`` (a signed compare).
+   ``modulation >= MIN_MODULATION``, with ``modulation`` signed and
+   ``MIN_MODULATION`` unsigned.
 2. ``k1`` is the binary value of the 8-bit Gray code ``code[8:1]``, and
    ``V2`` the binary value of the 9-bit Gray code ``code[8:0]``.
    ``k2 = (V2 + 1) div 2``.
@@ -333,6 +339,8 @@ A window is decoded with the parameters that the core held at the accepted
 start of its sequence. A write to ``MIN_MODULATION``, ``AGREE_TOLERANCE`` or
 ``SAT_LEVEL`` reaches the core within 1 us of the end of its ring frame and
 applies from the next accepted start on, so a window never mixes two settings.
+A start less than 1 us before or after the ``ring_clk`` edge that samples the
+write's stop bit uses either value, the same for the whole window.
 
 Result port
 -----------
@@ -427,8 +435,8 @@ the blocks that it restarts.
      - 9:0
      - read, write
      - 16
-     - smallest modulation of a valid projector, compared with the signed
-       ``modulation`` field
+     - smallest modulation of a valid projector, unsigned, 0 to 1,023,
+       compared with the signed ``modulation`` field
    * - 0x03
      - ``AGREE_TOLERANCE``
      - 15:0
@@ -505,12 +513,14 @@ the blocks that it restarts.
      - read
      - 0
      - the most result pairs held in the result buffer from the start of the
-       last decode pass until its window was complete in the buffer
+       last decode pass until its window was complete in the buffer. A
+       restart during a pass ends the count
 
 Addresses 0x07 and 0x10 to 0x7F are not in the map, nor is 0x06 in 1.0. A
 pass without a stall reads 1,027 in ``PASS_CYCLES`` with two decode lanes.
 ``RESULT_PEAK`` is updated while a pass runs, so a read during a pass gives
-the peak so far.
+the peak so far. With ``res_ready`` held low, a pass stops with 160 pairs in
+the buffer (15 in the one-lane build).
 
 ``CONTROL`` bits act once for each write that has them at 1, when the write
 reaches the core. One write can carry several commands (see `Where requests
@@ -608,7 +618,9 @@ cleared when the next run starts.
        ended
    * - 2
      - ``STRAY_FRAME``
-     - the end of a frame that no accepted sequence takes
+     - the end of a frame that no accepted sequence takes. Frames that the
+       pixel port ignores, after ``rst_n`` or a restart until the next start
+       and while BIST runs, set nothing
    * - 3
      - ``BIST_REFUSED``
      - ``BIST_START`` while a sequence is active or a decode pass is running
@@ -666,12 +678,13 @@ that runs must keep running. After ``rst_n``:
   take from the third rising edge of ``pix_clk`` after ``rst_n`` rises;
 - ``res_valid`` is 0 during reset, and the first window comes from the first
   start seen;
-- ``ring_out`` is 0 during reset and ``ring_in`` is ignored until 32
-  consecutive idle bits have been received after reset. Until then nothing is
-  taken or sent on. A frame cut by the reset is therefore neither taken nor
-  sent on whole, and a frame that was passing through at the reset reaches the
-  next chip without its stop bit and is rejected there. The ring master must
-  leave at least 32 idle bits on the ring after it resets a chip;
+- ``ring_out`` is 0 during reset, and ``ring_in`` is ignored until 32
+  consecutive idle bits have been received after the ring side has left
+  reset. Until then nothing is taken or sent on. A frame cut by the reset is
+  therefore neither taken nor sent on whole, and a frame that was passing
+  through at the reset reaches the next chip without its stop bit and is
+  rejected there. The ring master must keep ``ring_in`` at 0 for at least 36
+  ``ring_clk`` cycles after ``rst_n`` rises;
 - configuration registers return to their reset values.
 
 A receiver that sees ``rst_n`` in the middle of a window has to be reset as
@@ -730,6 +743,10 @@ Where requests meet
      - ignored
    * - sequence start during BIST
      - ignored, gives no window
+   * - sequence start less than 1 us before or after the ``ring_clk`` edge
+       that samples a ``BIST_START`` frame's stop bit
+     - either the start is accepted and BIST is refused, or BIST runs and the
+       start gives no window
    * - ``RESTART`` during BIST
      - BIST aborted
    * - ``RESTART`` during a stalled decode pass
@@ -745,7 +762,8 @@ Where requests meet
      - with BIST idle, the restart acts first, then BIST starts. With BIST
        running, the run is aborted and no new run starts
    * - ``BIST_START`` and ``BIST_ABORT`` in one ``CONTROL`` write
-     - BIST starts and the abort is ignored
+     - with BIST idle, BIST starts and the abort is ignored. With BIST
+       running, the run is aborted
    * - ``RESTART`` during a decode pass
      - ``PASS_CYCLES`` keeps the figure of the last pass that ended normally
    * - an error event in the cycle of ``CLEAR_ERRORS``
@@ -880,10 +898,11 @@ frame (the ``ring_clk`` edge that samples its stop bit).
    * - ``FUSION`` write during a sequence or a decode pass
      - the window in progress and any window still being decoded keep their
        value; the write applies from the next accepted start
-   * - sequence start within 1 us of the end of a ``FUSION`` write's frame
-     - the window uses either the value before the write or the new one,
-       the same for the whole window and every lane; a start 1 us or more
-       after the frame uses the new value
+   * - sequence start less than 1 us before or after the ``ring_clk`` edge
+       that samples a ``FUSION`` write's stop bit
+     - the window uses either the value before the write or the new one, the
+       same for the whole window and every lane. A start 1 us or more after
+       that edge uses the new value
    * - ``FUSION`` and ``AGREE_TOLERANCE`` written one after the other
      - a start 1 us or more after the later write's frame uses both new
        values; an earlier start may use one new and one old value
