@@ -87,6 +87,7 @@ module laager_tb;
     logic ring_in;
     logic ring_out;
     logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
 
     // The ring master drives ring_in, except in test mode, where the bench
     // sends its frames at the core_clk rate
@@ -114,7 +115,7 @@ module laager_tb;
         .ring_out   (ring_out),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
-        .scan_en    (1'b0)
+        .scan_en    (scan_en)
     );
 
     ring_master u_ring (
@@ -221,6 +222,20 @@ module laager_tb;
             #(25.0);
         end
     end
+
+    // scan_en toggled at random, 2 ns after core_clk edges, with its own
+    // random sequence so that the run's other choices stay as they are
+    logic scan_toggling = 1'b0;
+    int unsigned scan_state = 32'h2545_F491;
+
+    always @(posedge core_clk)
+        if (scan_toggling) begin
+            #(2.0);
+            scan_state = scan_state ^ (scan_state << 13);
+            scan_state = scan_state ^ (scan_state >> 17);
+            scan_state = scan_state ^ (scan_state << 5);
+            scan_en = scan_state[7];
+        end
 
     function automatic real edge_distance(input real time_ns, input real phase, input real period);
         real offset;
@@ -399,6 +414,22 @@ module laager_tb;
             #(time_ns - $realtime);
     endtask
 
+    // res_ready high until only the given number of pairs of the window in
+    // progress is left, then low. The ready latency lets up to four more
+    // pairs through.
+    task automatic hold_back_pairs(input int left);
+        u_receiver.ready_mode = READY_HIGH;
+        while (u_receiver.pair_index < PAIRS - left)
+            @(posedge res_clk);
+        u_receiver.ready_mode = READY_LOW;
+    endtask
+
+    task automatic expect_held_back(input int left, input string what);
+        if (u_receiver.pair_index == 0 || int'(u_receiver.pair_index) > PAIRS - left + 5)
+            fail($sformatf("bench timing: %s: %0d pairs of the window taken, expected %0d to %0d", what,
+                           u_receiver.pair_index, PAIRS - left, PAIRS - left + 5));
+    endtask
+
     task automatic expect_no_pairs_since(input longint unsigned count, input string what);
         if (u_receiver.total_pairs != count)
             fail($sformatf("%s: %0d pairs arrived where none was owed", what, u_receiver.total_pairs - count));
@@ -514,6 +545,7 @@ module laager_tb;
         real latest_start;
         real least;
         real most;
+        int held_back;
 
         write_parameters(1);
         #(1000.0);
@@ -549,6 +581,25 @@ module laager_tb;
         u_pixel.quick_starts(u_pixel.fall_edge + START_GAP, 6);
         wait_windows(500.0, "source-0 windows under random ready");
 
+        // A window is owed until its last pair has been transferred. RESTART
+        // closes the sequence that the last start left open, and res_ready
+        // holds the last pairs of its window in the result buffer, which
+        // then holds the whole rest of the window.
+        read_register(CONFIG, config_value);
+        held_back = int'(config_value[15:4]) - 10;
+        u_receiver.ready_mode = READY_LOW;
+        expect_window(ZERO, 0);
+        command(RESTART);
+        hold_back_pairs(held_back);
+        #(2000.0);
+        expect_held_back(held_back, "last pairs of a window held back");
+        expect_register(STATUS, WINDOWS_OWED, 16'h007F, "last pairs of a window in the result buffer");
+        u_receiver.ready_mode = READY_HIGH;
+        while (u_receiver.pending() != 0)
+            @(posedge res_clk);
+        wait_until(u_receiver.last_window_end_time + 1000.0);
+        expect_register(STATUS, 16'h0000, 16'h007F, "1 us after the last pair of the window");
+
         // More than 255 windows owed
         u_receiver.ready_mode = READY_LOW;
         #(100.0);
@@ -558,6 +609,18 @@ module laager_tb;
         #(2000.0);
         expect_register(ERRORS, WINDOW_OVERFLOW, ALL, "more than 255 windows owed");
         expect_register(STATUS, WINDOWS_OWED, 16'h007E, "windows owed");
+
+        // The first window's last pairs in the result buffer still count, so
+        // 255 windows are owed, and one more start overflows as well and
+        // leaves no sequence active
+        command(CLEAR_ERRORS);
+        hold_back_pairs(held_back);
+        #(2000.0);
+        expect_held_back(held_back, "last pairs of the first of 255 windows held back");
+        start_at(0);
+        #(2000.0);
+        expect_register(ERRORS, WINDOW_OVERFLOW, ALL, "start with the last pairs of the first of 255 windows unsent");
+        expect_register(STATUS, WINDOWS_OWED, 16'h007F, "start with the last pairs of the first of 255 windows unsent");
 
         // After reset a sequence with no frames, closed by a good one, while
         // res_ready stays low: the good sequence's decode pass waits until
@@ -940,6 +1003,89 @@ module laager_tb;
 
         // RESTART and BIST_START while BIST runs
         run_bist_restart();
+
+        bist_start_sweep();
+    endtask
+
+    // A sequence start and a BIST_START meet. The start's sampling pix_clk
+    // edge is swept from 50 to 140 ns after the ring_clk edge that samples
+    // the BIST_START frame's stop bit, and a random number of idle ring bits
+    // before each frame moves core_clk against both. Either the start is
+    // accepted and BIST refused, or BIST runs and the start gives no window.
+    // RESTART with CLEAR_ERRORS then ends whichever won, and a window that
+    // the start owes leaves with source 0.
+    localparam int MEET_ROUNDS = 8;
+
+    task automatic bist_meets_start(input real offset, inout int accepted, inout int ignored,
+                                    inout real earliest, inout real latest);
+        int unsigned frame_start;
+        real stop_time;
+        real start_offset;
+        logic [15:0] status;
+        logic [15:0] errors;
+        string what;
+
+        repeat (random_next() % 20)
+            @(posedge ring_clk);
+        frame_start = u_ring.last_start;
+        fork
+            u_ring.send(u_ring.frame(4'd0, 1'b0, CONTROL, BIST_START), 1'b1);
+            begin
+                wait (u_ring.last_start != frame_start);
+                stop_time = $realtime - 5.0 + 31.0 * 50.0;
+                wait_until(stop_time + offset - 10.0);
+                start_at(0);
+                start_offset = $realtime - 2.0 - stop_time;
+            end
+        join
+        if (start_offset < earliest)
+            earliest = start_offset;
+        if (start_offset > latest)
+            latest = start_offset;
+
+        what = $sformatf("sequence start %0.3f ns after the stop bit of BIST_START", start_offset);
+        wait_until(stop_time + 2000.0);
+        read_register(STATUS, status);
+        read_register(ERRORS, errors);
+        if (status[0]) begin
+            accepted++;
+            expect_window(ZERO, 0);
+            if ((status & 16'h0007) != SEQUENCE_ACTIVE || errors != BIST_REFUSED)
+                fail($sformatf("%s: the start was accepted, and STATUS 0x%04h, ERRORS 0x%04h, expected BIST refused",
+                               what, status, errors));
+        end else begin
+            ignored++;
+            if ((status & 16'h003F) != BIST_RUNNING || errors != 16'h0000)
+                fail($sformatf("%s: the start was not accepted, and STATUS 0x%04h, ERRORS 0x%04h, expected BIST running",
+                               what, status, errors));
+        end
+        write_register(CONTROL, RESTART | CLEAR_ERRORS);
+    endtask
+
+    task automatic bist_start_sweep();
+        int accepted;
+        int ignored;
+        real earliest;
+        real latest;
+
+        accepted = 0;
+        ignored = 0;
+        earliest = 1.0e9;
+        latest = -1.0e9;
+        for (int round = 0; round < MEET_ROUNDS; round++)
+            for (int offset = 50; offset <= 130; offset += 10)
+                bist_meets_start(real'(offset), accepted, ignored, earliest, latest);
+        $display("BIST_START sweep: %0d starts accepted with BIST refused, %0d ignored with BIST running, %0.3f to %0.3f ns after the stop bit",
+                 accepted, ignored, earliest, latest);
+        if (earliest > 60.0 || latest < 120.0)
+            fail($sformatf("bench timing: the starts lie %0.3f to %0.3f ns after the stop bit, not across 60 to 120 ns",
+                           earliest, latest));
+
+        #(2000.0);
+        wait_windows(100.0, "windows of the starts that met BIST_START");
+        expect_register(STATUS, 16'h0000, SEQUENCE_ACTIVE | PASS_ACTIVE | BIST_RUNNING | WINDOWS_OWED,
+                        "after the BIST_START sweep");
+        expect_register(ERRORS, 16'h0000, ALL, "after the BIST_START sweep");
     endtask
 
     // Run: bist_restart
@@ -1928,6 +2074,10 @@ module laager_tb;
         core_phase = $floor(random_real(0.3, core_period) * 1000.0) / 1000.0;
         pix_phase = $floor(random_real(0.3, 10.0) * 1000.0) / 1000.0;
         ring_phase = $floor(random_real(0.3, 50.0) * 1000.0) / 1000.0;
+
+        // scan_en high in function from before rst_n, or toggling
+        scan_en = test_name == "stale_words";
+        scan_toggling = test_name == "lost_frame";
 
         case (test_name)
             "sustained", "frames", "lost_frame", "stale_words", "bist", "reset_traffic", "reset_min", "ring":
