@@ -357,6 +357,37 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
        buffer of 16 entries has one row of 16 columns.
      - ``make units`` (the core bench with one lane and the result buffer's
        bench with 16 entries, with the select assertions)
+   * - R35, ``scan_en`` read in function (release 2.0.1)
+     - With ``test_mode`` 0 and ``scan_en`` 1, 2.0 opened every bank, lane
+       and result-buffer clock gate, so registers that hold through a closed
+       gate loaded in every cycle, and pair ``i`` of a window carried pixels
+       ``2i+6`` and ``2i+7``. In the netlist every scan select hung on the
+       ``scan_en`` pad, so the whole state would move one place along the
+       chains.
+     - high
+     - One AND of ``scan_en`` and ``test_mode`` behind the pads drives the
+       clock gates' test enable and every scan select.
+     - ``+test=stale_words`` (held at 1 from before ``rst_n``),
+       ``+test=lost_frame`` (toggled), both also at gate level
+   * - R36, windows owed until written, not until sent (release 2.0.1)
+     - ``WINDOWS_OWED`` fell when a window's last pair was written into the
+       result buffer, with up to 160 pairs still to leave, and a start with
+       255 windows owed at the port was given a 256th window.
+     - medium
+     - The windows still owed count down when a window's last pair leaves
+       the buffer's head, seen through a toggle synchronized into
+       ``core_clk``. The windows still to be written keep the source-0
+       writes and the sequence window's place.
+     - ``+test=ready_random`` (``STATUS`` with the last 150 pairs held back,
+       and the overflowing start)
+   * - R37, a start and ``BIST_START`` in one core cycle (release 2.0.1)
+     - In the cycle in which the command reached ``mbist`` with a start at
+       the head of the pixel FIFO, both were taken: ``STATUS`` 0x45, BIST
+       ran beside the sequence and its frames were lost.
+     - medium
+     - ``sequencer_idle`` is 0 in a cycle that accepts a start, so the
+       command is refused.
+     - ``+test=bist`` (72 trials, 50 to 140 ns after the stop bit)
 
 The runs named ``+test=NAME`` belong to the top-level testbench
 (``tb/laager_tb.sv``). The README keeps the status of each run.
