@@ -230,6 +230,42 @@ for {set round 1} {$round <= 4} {incr round} {
     eco_read_parasitics
 }
 
+# Buffers at the drivers of the nets that report_check_types lists now
+proc eco_detour_buffers { } {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set detours [dict create]
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {[regexp {^sg13g2_(IOPad|buf_4|buf_8|buf_16)} [[[$driver getInst] getMaster] getName]]} continue
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
+        dict set detours [$net getName] $driver
+    }
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+    set prefix [expr {$::env(LAAGER_ECO_ROUND) == 1 ? "eco_detour" : "eco$::env(LAAGER_ECO_ROUND)_detour"}]
+    dict for {name driver} $detours {
+        set index $::eco_detour_count
+        set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master ${prefix}_$index]
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set net [$driver getNet]
+        set input [odb::dbNet_create [ord::get_db_block] ${prefix}_${index}_net]
+        $driver disconnect
+        $driver connect $input
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $net
+        puts "ECO: sg13g2_buf_8 ${prefix}_$index at the driver of $name"
+        incr ::eco_detour_count
+    }
+    return [dict size $detours]
+}
+
 # Nets that detour round an SRAM row have a slow edge or too much load in
 # the extraction, which repair_design did not mend, since it judges a net
 # that it changes on a straight Steiner tree (route-4: four nets of one load
@@ -243,46 +279,17 @@ for {set round 1} {$round <= 4} {incr round} {
 # to the Liberty's limits and transition to the flow's data bound. A net
 # that a strong buffer already drives is left, since its own limit is four
 # or more times higher.
+set eco_detour_count 0
 eco_each_mode {
     set_max_capacitance 0.27 [current_design]
     set_max_transition 2.25 [current_design]
 }
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set report [sta::redirect_string_end]
+set added [eco_detour_buffers]
 eco_each_mode {
     set_max_capacitance 100.0 [current_design]
     set_max_transition $::data_transition [current_design]
 }
-set detours [dict create]
-foreach line [split $report "\n"] {
-    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    if {[regexp {^sg13g2_(IOPad|buf_4|buf_8|buf_16)} [[[$driver getInst] getMaster] getName]]} continue
-    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
-    dict set detours [$net getName] $driver
-}
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set prefix [expr {$::env(LAAGER_ECO_ROUND) == 1 ? "eco_detour" : "eco$::env(LAAGER_ECO_ROUND)_detour"}]
-set index 0
-dict for {name driver} $detours {
-    set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master ${prefix}_$index]
-    $buffer setLocation {*}[[$driver getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [$driver getNet]
-    set input [odb::dbNet_create [ord::get_db_block] ${prefix}_${index}_net]
-    $driver disconnect
-    $driver connect $input
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $net
-    puts "ECO: sg13g2_buf_8 ${prefix}_$index at the driver of $name"
-    incr index
-}
-if {$index > 0} {
+if {$added > 0} {
     eco_read_parasitics
     eco_report "after the detour buffers"
 }
@@ -377,6 +384,15 @@ if {[llength $held] > 0} {
     unset_dont_touch $held
 }
 eco_report "after repair_design"
+
+# A routed net that still has a data edge over the bound takes a strong
+# buffer at its driver as well. repair_design judges it on a straight
+# Steiner tree, and rel201-1's _29289_, from an sg13g2_a22oi_1 round an SRAM
+# row, kept its 1.487 ns edge after the repair had resized its neighbours.
+if {[eco_detour_buffers] > 0} {
+    eco_read_parasitics
+    eco_report "after the buffers on the data bound"
+}
 
 # New and changed nets are judged on placement estimates until they are
 # routed, so setup gets 0.1 ns more margin here than in the other stages
