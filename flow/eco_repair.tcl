@@ -387,7 +387,7 @@ eco_report "after repair_design"
 
 # A routed net that still has a data edge over the bound takes a strong
 # buffer at its driver as well. repair_design judges it on a straight
-# Steiner tree, and rel201-1's _29289_, from an sg13g2_a22oi_1 round an SRAM
+# Steiner tree, and check201-1's _29289_, from an sg13g2_a22oi_1 round an SRAM
 # row, kept its 1.487 ns edge after the repair had resized its neighbours.
 if {[eco_detour_buffers] > 0} {
     eco_read_parasitics
