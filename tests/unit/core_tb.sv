@@ -13,6 +13,7 @@ module core_tb #(
     localparam int SCENES = 2;
     localparam string SCENE_NAMES [SCENES] = '{"scene0", "scene2"};
     localparam int ZERO = -1;
+    localparam int BUFFER_ENTRIES = (LANES == 2) ? 160 : 16;
 
     logic        core_clk = 1'b0;
     logic        pix_clk = 1'b0;
@@ -74,6 +75,24 @@ module core_tb #(
     always @(posedge core_clk)
         if (dut.event_bist_refused)
             refusals++;
+
+    // Core events, sampled mid-cycle
+    int          windows_given = 0;
+    int          overflows = 0;
+    int          windows_written = 0;
+    logic        owed_watch = 1'b0;
+    int          owed_gaps = 0;
+
+    always @(negedge core_clk) begin
+        if (dut.start_accepted || dut.start_dropped)
+            windows_given++;
+        if (dut.event_window_overflow)
+            overflows++;
+        if (dut.event_window_done)
+            windows_written++;
+        if (owed_watch && !dut.status_windows_owed)
+            owed_gaps++;
+    end
 
     // Receiver
     always @(posedge pix_clk) begin
@@ -197,6 +216,157 @@ module core_tb #(
         expected_cut.push_back(cut);
     endtask
 
+    // BIST_START in this core cycle only. A released register keeps the forced
+    // value until its next edge, so the force ends mid-cycle.
+    task automatic bist_start_now();
+        force dut.u_regs.cmd_bist_start = 1'b1;
+        @(negedge core_clk);
+        release dut.u_regs.cmd_bist_start;
+    endtask
+
+    // Sequence start and BIST_START in one core cycle, then BIST_START one
+    // cycle ahead of the start
+    task automatic check_start_meets_bist();
+        int   refused;
+        int   given;
+        int   cycles;
+        logic met;
+        logic ran;
+
+        refused = refusals;
+        given = windows_given;
+        fork
+            send_start();
+        join_none
+        cycles = 0;
+        do begin
+            @(posedge core_clk);
+            #1;
+            cycles++;
+        end while (!dut.start_accepted && cycles < 100);
+        met = dut.start_accepted;
+        bist_start_now();
+        ran = 1'b0;
+        repeat (16) begin
+            @(negedge core_clk);
+            ran |= dut.status_bist_running;
+        end
+        $display("%t: start and BIST_START in one cycle %b: %0d refused, %0d windows, BIST ran %b, sequence active %b",
+                 $time, met, refusals - refused, windows_given - given, ran, dut.status_sequence_active);
+        if (!met || refusals != refused + 1 || windows_given != given + 1 || ran || !dut.status_sequence_active) begin
+            errors++;
+            $display("BIST_START not refused against a start in its cycle");
+        end
+        owe(ZERO, 1'b0);
+        core_pulse(0);
+        while (dut.status_bist_running)
+            @(posedge core_clk);
+        wait_windows();
+
+        refused = refusals;
+        given = windows_given;
+        fork
+            send_start();
+        join_none
+        cycles = 0;
+        do begin
+            @(posedge core_clk);
+            #1;
+            cycles++;
+        end while (!dut.u_pix_rx.read_load && cycles < 100);
+        bist_start_now();
+        @(posedge core_clk);
+        #1;
+        met = dut.entry_valid && (dut.entry_kind == 2'd2);
+        repeat (16) @(posedge core_clk);
+        $display("%t: BIST_START a cycle ahead of a start %b: %0d refused, %0d windows, BIST running %b, sequence active %b",
+                 $time, met, refusals - refused, windows_given - given, dut.status_bist_running, dut.status_sequence_active);
+        if (!met || refusals != refused || windows_given != given || !dut.status_bist_running || dut.status_sequence_active) begin
+            errors++;
+            $display("start not ignored after BIST_START");
+        end
+        core_pulse(2);
+        while (!dut.status_bist_done)
+            @(posedge core_clk);
+    endtask
+
+    // WINDOWS_OWED with the window's last pairs held in the result buffer.
+    // The port is stopped when the rest of the window fits in the buffer with
+    // eight entries to spare, and at most four more pairs leave after that.
+    task automatic check_owed_until_sent();
+        int written;
+        int seen;
+        int held;
+        int cycles;
+
+        written = windows_written;
+        seen = windows_seen;
+        owe(ZERO, 1'b0);
+        send_start();
+        send_frame(0, 0, 1);
+        owed_watch = 1'b1;
+        wait (window_pair >= PAIRS - BUFFER_ENTRIES + 8);
+        force res_ready = 1'b0;
+        pix_idle(200);
+        held = PAIRS - window_pair;
+        written = windows_written - written;
+        release res_ready;
+
+        wait (windows_seen == seen + 1);
+        owed_watch = 1'b0;
+        cycles = 0;
+        while (dut.status_windows_owed && cycles < 8) begin
+            @(negedge core_clk);
+            cycles++;
+        end
+        $display("%t: window written %0d with %0d pairs held: WINDOWS_OWED low in %0d cycles before the last pair, 0 %0d cycles after",
+                 $time, written, held, owed_gaps, cycles);
+        if (written != 1 || owed_gaps != 0 || cycles > 4) begin
+            errors++;
+            $display("WINDOWS_OWED not 1 until the last pair was sent");
+        end
+    endtask
+
+    // A start with 255 windows owed, the first of them written but not sent.
+    // The windows are left owed at the end, because sending them would take
+    // 2.6 ms.
+    task automatic check_owed_limit();
+        int given;
+        int overflowed;
+        int written;
+        int held;
+
+        given = windows_given;
+        written = windows_written;
+        force res_ready = 1'b0;
+        repeat (255) begin
+            owe(ZERO, 1'b0);
+            send_start();
+        end
+        release res_ready;
+        wait (window_pair >= PAIRS - BUFFER_ENTRIES + 8);
+        force res_ready = 1'b0;
+        pix_idle(200);
+        held = PAIRS - window_pair;
+        $display("%t: %0d windows owed, the first written %0d with %0d pairs held",
+                 $time, windows_given - given, windows_written - written, held);
+        if (windows_given != given + 255 || windows_written != written + 1) begin
+            errors++;
+            $display("windows owed not set up for the limit");
+        end
+
+        given = windows_given;
+        overflowed = overflows;
+        send_start();
+        pix_idle(20);
+        $display("%t: start with 255 windows owed: %0d window overflows, %0d windows",
+                 $time, overflows - overflowed, windows_given - given);
+        if (overflows != overflowed + 1 || windows_given != given) begin
+            errors++;
+            $display("no window overflow at 255 windows owed");
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("vectors=%s", vectors))
             vectors = "tests/cases";
@@ -306,6 +476,11 @@ module core_tb #(
             $display("BIST abort not reported");
         end
         wait_windows();
+
+        // Requests that meet, and windows owed until sent
+        check_start_meets_bist();
+        check_owed_until_sent();
+        check_owed_limit();
 
         if (errors == 0)
             $display("CORE PASS: %0d windows", windows_seen);
