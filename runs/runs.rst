@@ -368,3 +368,23 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - release deck clean, full deck clean (863 rules, 3,620 s), router clean
      - 67,170 cells, 1.246 mm2, 169.4 mW; SIGNOFF PASS laager, 30 checks; every own check, gate check and floorplan rule passes; final database equal to ``check20-3``'s
      - ``rel20-3.rst``
+   * - ``check201-1``
+     - 8337be3, ECO and finish at 8ecb581
+     - release 2.0.1's first layout; ``make signoff SIGNOFF_ARGS=--record``, stopped in the kit's extra DRC rules
+     - +0.115 (flow)
+     - 0.00 (flow)
+     - -0.0008 hold at fast (sign-off), 1 endpoint
+     - 0
+     - router clean
+     - 10,993 scan registers; a data edge of 1.487 ns left by the ECO (fixed in 8ecb581) and one hold miss after the second ECO round (third round in c01db56); every other check that ran passed
+     - ``check201-1.rst``
+   * - ``rel201-1``
+     - 74be526 to routing, c01db56 ECO and finish, fd5a11b sign-off
+     - release 2.0.1: flow from an empty folder, sign-off with the release bars, then the full DRC deck on its GDS
+     - +0.115 (sign-off)
+     - 0.00 (sign-off)
+     - +0.030 hold at fast (sign-off)
+     - 0
+     - release deck clean, full deck clean (5,340 s), router clean
+     - 50,027 synthesized cells, 1.247 mm2, 169.7 mW; SIGNOFF PASS laager, 30 checks; every own check, gate check and floorplan rule passes
+     - ``rel201-1.rst``
