@@ -111,6 +111,22 @@ A pair waits at most one cycle for its slot. The core can take a pair every
 cycle while the sensor delivers 0.87 of a pair per core cycle (8.695 / 10), so
 the 16 entries of ``pix_rx`` stay nearly empty.
 
+They fill only while ``core_clk`` is stopped or slow, and then a pair that
+finds them full is lost. No count of losses crosses the clocks. The loss
+travels in the stream instead, as one of two mark bits on an entry: the next
+entry written after the loss carries ``lost_before``, and the loss belongs to
+that entry's frame. A pair lost while a frame end or a sequence start waits
+for a free entry comes after that marker, so the marker carries
+``lost_after`` when it is written, and the loss belongs to the frame that
+follows. ``frame_seq`` makes the frame a frame error and sets
+``ERRORS.PIXEL_OVERFLOW`` when it takes a marked entry, however many pairs
+were lost and however long ``core_clk`` was stopped. The other counts that
+cross from ``pix_clk`` to ``core_clk`` can't run round while ``core_clk`` is
+stopped: the pixel FIFO's write pointer stops 16 entries ahead of the read
+pointer that it last saw, and the result buffer's read pointer and its
+window toggle stop when the 160 entries and the head register written before
+the stop have left, well short of a 1,024-pair window.
+
 State word and decode
 ---------------------
 

@@ -17,7 +17,8 @@ module frame_seq #(
     input  logic [9:0]  entry_d0,
     input  logic [9:0]  entry_d1,
     output logic        entry_ready,
-    input  logic        pixel_overflow,
+    input  logic        entry_lost_before,
+    input  logic        entry_lost_after,
     output logic        restart_hold,
     output logic        flush,
 
@@ -102,6 +103,8 @@ module frame_seq #(
     logic        take_pair;
     logic        take_frame_end;
     logic        take_start;
+    logic        lost_before_taken;
+    logic        lost_after_taken;
     logic        accumulate;
     logic        pair_slot;
     logic        issue_pair;
@@ -146,7 +149,13 @@ module frame_seq #(
     assign take_start     = entry_valid & entry_ready & ~bist_running & (entry_kind == KIND_START);
     assign issue_pair     = take_pair & accumulate;
 
-    assign frame_good = (pair_count == 11'd1024) & ~frame_long & ~frame_fault & ~pixel_overflow;
+    // Pixel FIFO losses arrive as marks on the entries: lost before an entry
+    // belongs to that entry's frame, lost after a frame end or a start to the
+    // frame that follows it
+    assign lost_before_taken = entry_valid & entry_ready & entry_lost_before;
+    assign lost_after_taken  = entry_valid & entry_ready & entry_lost_after;
+
+    assign frame_good = (pair_count == 11'd1024) & ~frame_long & ~frame_fault & ~lost_before_taken;
 
     // Starts
     assign start_accepted = take_start & ~windows_full & (pass_state == PASS_IDLE);
@@ -177,7 +186,7 @@ module frame_seq #(
             frame_index     <= 5'd0;
             pair_count      <= 11'd0;
             frame_long      <= 1'b0;
-            frame_fault     <= 1'b0;
+            frame_fault     <= lost_after_taken;
         end else if (take_start & windows_full) begin
             sequence_active <= 1'b0;
         end else if (sequence_active) begin
@@ -189,7 +198,7 @@ module frame_seq #(
                 frame_index <= frame_index + 5'd1;
                 pair_count  <= 11'd0;
                 frame_long  <= 1'b0;
-                frame_fault <= 1'b0;
+                frame_fault <= lost_after_taken;
             end else begin
                 if (take_pair) begin
                     if (pair_count[10])
@@ -197,7 +206,7 @@ module frame_seq #(
                     else
                         pair_count <= pair_count + 11'd1;
                 end
-                if (pixel_overflow)
+                if (lost_before_taken | lost_after_taken)
                     frame_fault <= 1'b1;
             end
         end
@@ -344,6 +353,6 @@ module frame_seq #(
     assign event_sequence_dropped = start_dropped;
     assign event_stray_frame      = take_frame_end & ~sequence_active;
     assign event_window_overflow  = take_start & windows_full;
-    assign event_pixel_overflow   = pixel_overflow;
+    assign event_pixel_overflow   = lost_before_taken | lost_after_taken;
 
 endmodule

@@ -59,7 +59,8 @@ module laager_core #(
     logic [9:0]  entry_d0;
     logic [9:0]  entry_d1;
     logic        entry_ready;
-    logic        pixel_overflow;
+    logic        entry_lost_before;
+    logic        entry_lost_after;
     logic        restart_hold;
     logic        flush;
 
@@ -189,22 +190,23 @@ module laager_core #(
 
     // Pixel receiver
     pix_rx u_pix_rx (
-        .pix_clock   (pix_clock),
-        .core_clock  (core_clk),
-        .rst_n       (rst_n),
-        .restart     (restart_hold),
-        .test_mode   (test_mode),
-        .pix_d0      (pix_d0),
-        .pix_d1      (pix_d1),
-        .pix_fval    (pix_fval),
-        .pix_lval    (pix_lval),
-        .pix_sstart  (pix_sstart),
-        .entry_ready (entry_ready),
-        .entry_valid (entry_valid),
-        .entry_kind  (entry_kind),
-        .entry_d0    (entry_d0),
-        .entry_d1    (entry_d1),
-        .overflow    (pixel_overflow)
+        .pix_clock         (pix_clock),
+        .core_clock        (core_clk),
+        .rst_n             (rst_n),
+        .restart           (restart_hold),
+        .test_mode         (test_mode),
+        .pix_d0            (pix_d0),
+        .pix_d1            (pix_d1),
+        .pix_fval          (pix_fval),
+        .pix_lval          (pix_lval),
+        .pix_sstart        (pix_sstart),
+        .entry_ready       (entry_ready),
+        .entry_valid       (entry_valid),
+        .entry_kind        (entry_kind),
+        .entry_d0          (entry_d0),
+        .entry_d1          (entry_d1),
+        .entry_lost_before (entry_lost_before),
+        .entry_lost_after  (entry_lost_after)
     );
 
     // Sequencer
@@ -220,7 +222,8 @@ module laager_core #(
         .entry_d0               (entry_d0),
         .entry_d1               (entry_d1),
         .entry_ready            (entry_ready),
-        .pixel_overflow         (pixel_overflow),
+        .entry_lost_before      (entry_lost_before),
+        .entry_lost_after       (entry_lost_after),
         .restart_hold           (restart_hold),
         .flush                  (flush),
         .bist_running           (status_bist_running),

@@ -4,7 +4,9 @@
 // both sides at once, each side leaves reset through its own synchronizer,
 // and the pixel side writes nothing until it has seen a sequence start. A
 // frame end or sequence start that finds the FIFO full waits for a free
-// entry, while a pair is lost and counted.
+// entry, while a pair is lost. A loss travels with the entries: the next
+// entry written after it carries a mark, so the core learns of every loss in
+// the order of the stream, however long core_clk has been stopped.
 module pix_rx (
     input  logic       pix_clock,
     input  logic       core_clock,
@@ -21,14 +23,14 @@ module pix_rx (
     output logic [1:0] entry_kind,
     output logic [9:0] entry_d0,
     output logic [9:0] entry_d1,
-    output logic       overflow
+    output logic       entry_lost_before,
+    output logic       entry_lost_after
 );
 
     localparam int DEPTH = 16;
     localparam int WIDTH = $clog2(2 * DEPTH);
     localparam int INDEX_WIDTH = $clog2(DEPTH);
     localparam int OCCUPANCY_WIDTH = $clog2(DEPTH + 1);
-    localparam int LOST_WIDTH = 4;
 
     localparam logic [1:0] KIND_PAIR = 2'd0;
     localparam logic [1:0] KIND_FRAME_END = 2'd1;
@@ -145,6 +147,12 @@ module pix_rx (
                 | (end_pending & frame_end & armed)
                 | (start_pending & sequence_start);
 
+    logic end_pending_next;
+    logic start_pending_next;
+
+    assign end_pending_next = want_end & !write_end;
+    assign start_pending_next = want_start & !write_start;
+
     always_ff @(posedge pix_clock or negedge pix_reset_n) begin
         if (!pix_reset_n) begin
             armed <= 1'b0;
@@ -152,8 +160,39 @@ module pix_rx (
             start_pending <= 1'b0;
         end else begin
             armed <= armed | sequence_start;
-            end_pending <= want_end & !write_end;
-            start_pending <= want_start & !write_start;
+            end_pending <= end_pending_next;
+            start_pending <= start_pending_next;
+        end
+    end
+
+    // Loss marks. A loss comes after the entry written in its cycle and after
+    // every marker still waiting, since a waiting marker holds back all that
+    // follows it. A loss with no marker waiting marks the next entry written
+    // (lost_before: the loss belongs to that entry's frame). A loss behind a
+    // waiting marker is carried by that marker when it is written
+    // (lost_after: the loss belongs to the frame that follows it), behind the
+    // start where both wait.
+    logic loss_open;
+    logic loss_after_end;
+    logic loss_after_start;
+    logic write_lost_before;
+    logic write_lost_after;
+
+    assign write_lost_before = loss_open;
+    assign write_lost_after = (write_end & loss_after_end) | (write_start & loss_after_start);
+
+    always_ff @(posedge pix_clock or negedge pix_reset_n) begin
+        if (!pix_reset_n) begin
+            loss_open <= 1'b0;
+            loss_after_end <= 1'b0;
+            loss_after_start <= 1'b0;
+        end else begin
+            loss_open <= (loss_open & !write_enable)
+                       | (lost & !end_pending_next & !start_pending_next);
+            loss_after_end <= (loss_after_end & !write_end)
+                            | (lost & end_pending_next & !start_pending_next);
+            loss_after_start <= (loss_after_start & !write_start)
+                              | (lost & start_pending_next);
         end
     end
 
@@ -193,14 +232,14 @@ module pix_rx (
     );
 
     // Entries, each on its own gated clock
-    logic [21:0] write_word;
-    logic [21:0] entry_words [DEPTH];
+    logic [23:0] write_word;
+    logic [23:0] entry_words [DEPTH];
 
-    assign write_word = {write_kind, d1_captured, d0_captured};
+    assign write_word = {write_lost_after, write_lost_before, write_kind, d1_captured, d0_captured};
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : entry_store
         logic        entry_clock;
-        logic [21:0] word;
+        logic [23:0] word;
 
         clock_gate u_clock_gate (
             .clock       (pix_clock),
@@ -260,6 +299,8 @@ module pix_rx (
             entry_kind <= KIND_PAIR;
             entry_d0 <= '0;
             entry_d1 <= '0;
+            entry_lost_before <= 1'b0;
+            entry_lost_after <= 1'b0;
         end else begin
             if (read_load)
                 entry_valid <= 1'b1;
@@ -267,53 +308,12 @@ module pix_rx (
                 entry_valid <= 1'b0;
 
             if (read_load) begin
+                entry_lost_after <= entry_words[read_index][23];
+                entry_lost_before <= entry_words[read_index][22];
                 entry_kind <= entry_words[read_index][21:20];
                 entry_d1 <= entry_words[read_index][19:10];
                 entry_d0 <= entry_words[read_index][9:0];
             end
-        end
-    end
-
-    // Lost entries, counted in Gray code and reported to the core one at a time
-    logic [LOST_WIDTH-1:0] lost_count;
-    logic [LOST_WIDTH-1:0] next_lost_count;
-    logic [LOST_WIDTH-1:0] lost_gray;
-    logic [LOST_WIDTH-1:0] lost_count_seen;
-    logic [LOST_WIDTH-1:0] lost_count_reported;
-    logic                  report_lost;
-
-    assign next_lost_count = lost_count + 1'b1;
-
-    always_ff @(posedge pix_clock or negedge pix_reset_n) begin
-        if (!pix_reset_n) begin
-            lost_count <= '0;
-            lost_gray <= '0;
-        end else if (lost) begin
-            lost_count <= next_lost_count;
-            lost_gray <= next_lost_count ^ (next_lost_count >> 1);
-        end
-    end
-
-    pointer_synchronizer #(
-        .DEPTH (1 << (LOST_WIDTH - 1))
-    ) u_lost_count_sync (
-        .clock   (core_clock),
-        .reset_n (core_reset_n),
-        .gray_in (lost_gray),
-        .count   (lost_count_seen)
-    );
-
-    assign report_lost = (lost_count_seen != lost_count_reported);
-
-    always_ff @(posedge core_clock or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            lost_count_reported <= '0;
-            overflow <= 1'b0;
-        end else begin
-            if (report_lost)
-                lost_count_reported <= lost_count_reported + 1'b1;
-
-            overflow <= report_lost;
         end
     end
 

@@ -186,7 +186,11 @@ module res_fifo #(
     // Windows sent. Every pair in the buffer belongs to a window of
     // WINDOW_PAIRS in order, so a toggle at each window's last departure
     // tells the core side. Window ends are far more than three core cycles
-    // apart at the port, so the toggle crosses on a plain synchronizer.
+    // apart at the port, so the toggle crosses on a plain synchronizer. While
+    // core_clk is stopped nothing is written, so at most DEPTH + 1 pairs can
+    // leave, fewer than WINDOW_PAIRS, and the toggle turns at most once
+    // before the core side sees it again. The read pointer's Gray count is
+    // bounded the same way, by the write pointer that it can't pass.
     logic [$clog2(WINDOW_PAIRS)-1:0] sent_pairs;
     logic                            sent_toggle;
     logic                            sent_seen;

@@ -101,10 +101,9 @@ reason = "res_ready is asynchronous at the pin and enters a two-stage synchroniz
 scheme = "synchroniser"
 from = ["u_core.u_pix_rx.u_write_pointer.gray", "u_core.u_pix_rx.u_write_pointer.count[4]",
     "u_core.u_pix_rx.u_read_pointer.gray", "u_core.u_pix_rx.u_read_pointer.count[4]",
-    "u_core.u_pix_rx.lost_gray", "u_core.u_pix_rx.lost_count[3]",
     "u_core.u_res_fifo.u_write_pointer.gray", "u_core.u_res_fifo.u_write_pointer.count[8]",
     "u_core.u_res_fifo.u_read_pointer.gray", "u_core.u_res_fifo.u_read_pointer.count[8]"]
-reason = "Gray-coded FIFO pointers and the lost-frame Gray count, one bit changing a cycle; synthesis merges the top Gray bit of each pointer and of the lost-frame count with the binary count's equal top bit"
+reason = "Gray-coded FIFO pointers, one bit changing a cycle; synthesis merges the top Gray bit of each pointer with the binary count's equal top bit"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -133,8 +132,9 @@ reason = "restart clears the pixel receiver through the pix_clk reset synchroniz
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_pix_rx.entry_store[*].word"]
-to = ["u_core.u_pix_rx.entry_d0", "u_core.u_pix_rx.entry_d1", "u_core.u_pix_rx.entry_kind"]
-reason = "pixel FIFO words, read on core_clk only behind the synchronized write pointer"
+to = ["u_core.u_pix_rx.entry_d0", "u_core.u_pix_rx.entry_d1", "u_core.u_pix_rx.entry_kind",
+    "u_core.u_pix_rx.entry_lost_before", "u_core.u_pix_rx.entry_lost_after"]
+reason = "pixel FIFO words with their loss marks, read on core_clk only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"

@@ -716,6 +716,46 @@ module laager_tb;
         expect_register(ERRORS, FRAME_ERROR | PIXEL_OVERFLOW, ALL, "pixel FIFO overflow");
         expect_register(FRAME_ERROR_COUNT, 16'd1, ALL, "pixel FIFO overflow");
         wait_windows(100.0, "window of a sequence with an overflow");
+
+        // core_clk stopped to the end of a frame: every count of lost pairs
+        // modulo 16, on a 1,024-pair frame and on a 1,040-pair one
+        command(CLEAR_ERRORS);
+        for (int k = 0; k < 20; k++)
+            loss_trial(PAIRS, 940 + k);
+        for (int k = 0; k < 24; k++)
+            loss_trial(PAIRS + 16, PAIRS + 16 - 43 + k);
+        wait_windows(100.0, "windows of the sequences with lost pairs");
+    endtask
+
+    // A sequence of one frame of the given length, with core_clk stopped from
+    // the pix_clk edge that brings pair stop_pair until 0.5 to 2 us after
+    // pix_fval falls, and no other input until it runs again. At least 20
+    // pairs arrive while it is stopped, more than the 16 entries of the pixel
+    // FIFO can take, so pairs are lost: the frame is a frame error and
+    // PIXEL_OVERFLOW is set (Pixel port). The next start makes the sequence
+    // bad, so its window has source 0.
+    task automatic loss_trial(input int pairs, input int stop_pair);
+        string what;
+        int unsigned stop_edge;
+        what = $sformatf("core_clk stopped from pair %0d of a %0d-pair frame to after its end", stop_pair, pairs);
+        expect_window(ZERO, 0);
+        start_after_frame(START_GAP);
+        // The frame's blank first cycle is taken at next_frame_edge, pair p
+        // one edge later than p
+        stop_edge = u_pixel.next_frame_edge + 1 + stop_pair;
+        fork
+            u_pixel.send_frame(0, 0, pairs, -1, 0, -1);
+            begin
+                wait (u_pixel.edge_count >= stop_edge);
+                core_clock_stopped = 1'b1;
+            end
+        join
+        #(random_real(500.0, 2000.0));
+        core_clock_stopped = 1'b0;
+        #(1000.0);
+        expect_register(ERRORS, FRAME_ERROR | PIXEL_OVERFLOW, ALL, what);
+        expect_register(FRAME_ERROR_COUNT, 16'd1, ALL, what);
+        write_register(CONTROL, CLEAR_ERRORS);
     endtask
 
     // Run: lost_frame

@@ -1,6 +1,6 @@
 // Unit bench of laager_core: sequences in at the pixel port, windows out at
-// the result port, with dropped and bad sequences, a restart in mid-pass and
-// memory BIST. Commands are forced on the register file's outputs, so the ring
+// the result port, with dropped and bad sequences, a restart in mid-pass,
+// memory BIST and pairs lost while core_clk is stopped. Commands are forced on the register file's outputs, so the ring
 // is not used; the scenes used here run with the registers' reset values.
 `timescale 1ns / 1ps
 
@@ -31,7 +31,10 @@ module core_tb #(
     logic        ring_out;
     logic [15:0] scan_out;
 
-    always #4.3478 core_clk = ~core_clk;
+    // core_stop holds core_clk low
+    logic        core_stop = 1'b0;
+
+    always #4.3478 core_clk = core_stop ? 1'b0 : ~core_clk;
     always #5 pix_clk = ~pix_clk;
     always #25 ring_clk = ~ring_clk;
 
@@ -79,6 +82,8 @@ module core_tb #(
     // Core events, sampled mid-cycle
     int          windows_given = 0;
     int          overflows = 0;
+    int          pixel_losses = 0;
+    int          frame_errors = 0;
     int          windows_written = 0;
     logic        owed_watch = 1'b0;
     int          owed_gaps = 0;
@@ -88,6 +93,10 @@ module core_tb #(
             windows_given++;
         if (dut.event_window_overflow)
             overflows++;
+        if (dut.event_pixel_overflow)
+            pixel_losses++;
+        if (dut.event_frame_error)
+            frame_errors++;
         if (dut.event_window_done)
             windows_written++;
         if (owed_watch && !dut.status_windows_owed)
@@ -155,9 +164,13 @@ module core_tb #(
         pix_idle(2);
     endtask
 
+    // Pairs sent so far in the frame in progress
+    int          frame_pair = 0;
+
     task automatic send_frame(input int scene, input int frame, input int pairs);
         int pair;
         pair = 0;
+        frame_pair = 0;
         @(posedge pix_clk);
         #1;
         pix_fval = 1'b1;
@@ -172,6 +185,7 @@ module core_tb #(
                 pix_d0 = both[9:0];
                 pix_d1 = both[19:10];
                 pair++;
+                frame_pair = pair;
             end
         end
         pix_idle(16);
@@ -367,6 +381,45 @@ module core_tb #(
         end
     endtask
 
+    // Sequences of one frame, with core_clk stopped from the edge that brings
+    // pair stop_pair until 1 us after the frame has ended. At least 20 pairs
+    // arrive while it is stopped, more than the 16 entries of the pixel FIFO
+    // take, so the frame must be a frame error and the loss reported, for
+    // every count of lost pairs modulo 16, on 1,024-pair and 1,040-pair frames.
+    // The last sequence is left open for the next start to close.
+    task automatic check_lost_pairs();
+        int pairs;
+        int stop_pair;
+        int losses_before;
+        int errors_before;
+        for (int trial = 0; trial < 36; trial++) begin
+            pairs = (trial < 18) ? PAIRS : PAIRS + 16;
+            stop_pair = (trial < 18) ? 940 + trial : PAIRS + 16 - 38 + (trial - 18);
+            losses_before = pixel_losses;
+            errors_before = frame_errors;
+            owe(ZERO, 1'b0);
+            send_start();
+            frame_pair = 0;
+            fork
+                send_frame(0, 0, pairs);
+                begin
+                    wait (frame_pair >= stop_pair);
+                    core_stop = 1'b1;
+                end
+            join
+            #1000;
+            core_stop = 1'b0;
+            repeat (100) @(posedge core_clk);
+            if (pixel_losses == losses_before || frame_errors != errors_before + 1) begin
+                errors++;
+                $display("%t: core_clk stopped from pair %0d of %0d: %0d loss reports, %0d frame errors",
+                         $time, stop_pair, pairs, pixel_losses - losses_before, frame_errors - errors_before);
+            end
+        end
+        $display("%t: lost pairs: 36 trials, %0d loss reports, %0d frame errors", $time,
+                 pixel_losses, frame_errors);
+    endtask
+
     initial begin
         if (!$value$plusargs("vectors=%s", vectors))
             vectors = "tests/cases";
@@ -436,6 +489,10 @@ module core_tb #(
         owe(0, 1'b0);
         send_sequence(0, -1, 0);
         wait_windows();
+
+        // Pairs lost while core_clk is stopped; the next start closes the
+        // last of these sequences
+        check_lost_pairs();
 
         // BIST: refused during a sequence, passes when idle, fails on a bad bit
         owe(ZERO, 1'b0);

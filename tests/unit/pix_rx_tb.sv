@@ -22,7 +22,8 @@ module pix_rx_tb;
     logic [1:0] entry_kind;
     logic [9:0] entry_d0;
     logic [9:0] entry_d1;
-    logic       overflow;
+    logic       entry_lost_before;
+    logic       entry_lost_after;
 
     pix_rx dut (
         .pix_clock   (pix_clock),
@@ -39,8 +40,9 @@ module pix_rx_tb;
         .entry_valid (entry_valid),
         .entry_kind  (entry_kind),
         .entry_d0    (entry_d0),
-        .entry_d1    (entry_d1),
-        .overflow    (overflow)
+        .entry_d1          (entry_d1),
+        .entry_lost_before (entry_lost_before),
+        .entry_lost_after  (entry_lost_after)
     );
 
     // Random numbers
@@ -88,7 +90,9 @@ module pix_rx_tb;
     bit          armed = 1'b0;
     bit          losses_allowed = 1'b0;
     int unsigned skipped = 0;
-    int unsigned overflows = 0;
+    int unsigned gaps = 0;
+    int unsigned marks = 0;
+    bit          lost_after_last = 1'b0;
     int unsigned checked = 0;
     int unsigned errors = 0;
     int          ready_percent = 80;
@@ -96,18 +100,32 @@ module pix_rx_tb;
 
     // Core side consumer
     always @(posedge core_clock) begin
-        if (overflow)
-            overflows++;
-
         if (entry_valid && entry_ready) begin
             entry_t received;
+            int unsigned gap;
             received = {entry_kind, entry_d1, entry_d0};
 
-            // Lost entries are skipped, counted and matched against overflow pulses
+            // Lost entries are skipped and counted. Every gap must be marked,
+            // after the entry before it or before the entry after it, and
+            // no mark may come without a gap.
+            gap = 0;
             while (expected.size() > 0 && losses_allowed && !same_entry(expected[0], received)) begin
                 void'(expected.pop_front());
                 skipped++;
+                gap++;
             end
+            if (gap != 0)
+                gaps++;
+            if ((gap != 0) != (lost_after_last || entry_lost_before)) begin
+                $display("ERROR: %0d entries lost before kind %0d data %h %h, marked after the entry before: %0d, before this one: %0d at %t",
+                         gap, entry_kind, entry_d1, entry_d0, lost_after_last, entry_lost_before, $time);
+                errors++;
+            end
+            lost_after_last = entry_lost_after;
+            if (entry_lost_before)
+                marks++;
+            if (entry_lost_after)
+                marks++;
 
             if (expected.size() == 0) begin
                 $display("ERROR: unexpected entry kind %0d data %h %h at %t", entry_kind, entry_d1, entry_d0, $time);
@@ -307,11 +325,13 @@ module pix_rx_tb;
             armed = 1'b0;
         end
 
-        // Stalled core: pairs are lost and each loss is reported once
+        // Stalled core: pairs are lost, and each run of lost entries is
+        // marked on the entry before it or the entry after it
         idle(12);
         losses_allowed = 1'b1;
         skipped = 0;
-        overflows = 0;
+        gaps = 0;
+        marks = 0;
         sequence_start(1);
         ready_percent = 0;
         frame(40);
@@ -323,13 +343,13 @@ module pix_rx_tb;
             $display("ERROR: %0d entries missing after the overflow run", expected.size());
             errors++;
         end
-        if (skipped == 0 || skipped != overflows) begin
-            $display("ERROR: %0d entries lost, %0d overflow pulses", skipped, overflows);
+        if (skipped == 0 || gaps == 0 || marks == 0) begin
+            $display("ERROR: %0d entries lost in %0d gaps, %0d marks", skipped, gaps, marks);
             errors++;
         end
 
-        $display("pix_rx_tb: %0d entries checked, %0d restarts, %0d resets, %0d lost and reported",
-                 checked, restarts, resets, overflows);
+        $display("pix_rx_tb: %0d entries checked, %0d restarts, %0d resets, %0d lost in %0d gaps with %0d marks",
+                 checked, restarts, resets, skipped, gaps, marks);
         $display("pix_rx_tb: %0d starts within four pixel cycles after a reset, %0d of them still in reset",
                  early_starts, starts_in_reset);
         if (errors == 0)
