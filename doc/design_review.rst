@@ -388,6 +388,22 @@ Findings against *Laager-SLD implementation plan*, each shown by a failing case.
      - ``sequencer_idle`` is 0 in a cycle that accepts a start, so the
        command is refused.
      - ``+test=bist`` (72 trials, 50 to 140 ns after the stop bit)
+   * - R38, losses counted across the clocks (release 2.0.2)
+     - ``pix_rx`` counted lost pairs in a 4-bit Gray count on ``pix_clk``,
+       and the core reported one loss a cycle while its synchronized copy
+       differed from the count reported. While ``core_clk`` was stopped the
+       count ran round every 16 losses, so a multiple of 16 lost pairs set
+       no ``PIXEL_OVERFLOW``, and a 1,040-pair frame that lost 16 counted
+       1,024 pairs and was taken as good.
+     - high
+     - No count of losses crosses the clocks. Each pixel FIFO entry carries
+       two mark bits, set on the entry written next after a loss or on the
+       waiting marker that the loss follows, and ``frame_seq`` reports the
+       loss when it takes the entry. The other counts that cross from
+       ``pix_clk`` can't run round during a stop (plan, Banks and slots).
+     - ``+test=frames`` (64 one-frame sequences with the stop moved a pair
+       at a time), the core unit bench with one and two lanes, the
+       ``pix_rx`` unit bench
 
 The runs named ``+test=NAME`` belong to the top-level testbench
 (``tb/laager_tb.sv``). The README keeps the status of each run.

@@ -717,13 +717,16 @@ module laager_tb;
         expect_register(FRAME_ERROR_COUNT, 16'd1, ALL, "pixel FIFO overflow");
         wait_windows(100.0, "window of a sequence with an overflow");
 
-        // core_clk stopped to the end of a frame: every count of lost pairs
-        // modulo 16, on a 1,024-pair frame and on a 1,040-pair one
+        // core_clk stopped to the end of a frame, the stop moved one pair at
+        // a time over 32 pairs of a 1,024-pair frame and of a 1,040-pair one,
+        // so that the count of lost pairs runs twice through every value
+        // modulo 16. The FIFO's fill at the stop varies by a pair or two with
+        // the clocks' phases, so one pass could step over a value.
         command(CLEAR_ERRORS);
-        for (int k = 0; k < 20; k++)
-            loss_trial(PAIRS, 940 + k);
-        for (int k = 0; k < 24; k++)
-            loss_trial(PAIRS + 16, PAIRS + 16 - 43 + k);
+        for (int k = 0; k < 32; k++)
+            loss_trial(PAIRS, 936 + k);
+        for (int k = 0; k < 32; k++)
+            loss_trial(PAIRS + 16, PAIRS + 16 - 51 + k);
         wait_windows(100.0, "windows of the sequences with lost pairs");
     endtask
 
@@ -2120,11 +2123,11 @@ module laager_tb;
         scan_toggling = test_name == "lost_frame";
 
         case (test_name)
-            "sustained", "frames", "lost_frame", "stale_words", "bist", "reset_traffic", "reset_min", "ring":
+            "sustained", "lost_frame", "stale_words", "bist", "reset_traffic", "reset_min", "ring":
                 watchdog_ns = 2.0e6;
             "restart", "params", "reset_crossing":
                 watchdog_ns = 2.5e6;
-            "ready_random":
+            "ready_random", "frames":
                 watchdog_ns = 3.0e6;
             default:
                 watchdog_ns = 1.0e6;
