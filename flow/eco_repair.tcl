@@ -93,91 +93,129 @@ set core_sinks [lmap sink $core_sinks {
     set sink
 }]
 
-set sizes {1 2 4 8 16}
-set window 0.42
-set step 0.08
-set best ""
-set trimmed 0
-set swaps 0
-for {set round 1} {$round <= 5} {incr round} {
-    array unset arrival
-    foreach sink $core_sinks {
-        set arrival($sink) [get_property [sta_pin $sink] arrival_max_rise]
-    }
-    set values [lsort -real [lmap sink $core_sinks {set arrival($sink)}]]
-    set count [llength $values]
-    set skew [expr {[lindex $values end] - [lindex $values 0]}]
-    set inside 0
-    set last 0
-    for {set first 0} {$first < $count} {incr first} {
-        while {$last < $count && [lindex $values $last] <= [lindex $values $first] + $window} {
-            incr last
-        }
-        if {$last - $first > $inside} {
-            set inside [expr {$last - $first}]
-            set low [lindex $values $first]
-        }
-    }
-    set high [expr {$low + $window}]
-    puts [format "ECO: core clock sinks at slow %.3f to %.3f ns, skew %.3f ns, %d outside %.3f to %.3f ns" \
-        [lindex $values 0] [lindex $values end] $skew [expr {$count - $inside}] $low $high]
-    if {$best ne "" && $skew >= $best} {
-        foreach {inst master} $moved {
-            $inst swapMaster $master
-            incr swaps
-        }
-        puts "ECO: clock trim round [expr {$round - 1}] undone"
-        incr trimmed [expr {-[llength $moved] / 2}]
-        break
-    }
-    set best $skew
-    if {$inside == $count || $round == 5} break
-
+# One trim from the routed tree with the given window. It leaves its kept
+# swaps in place and returns the skew that it ends with and those swaps.
+proc clock_trim { window } {
+    set sizes {1 2 4 8 16}
+    set step 0.08
+    set best ""
+    set kept {}
     set moved {}
-    foreach inst [lreverse $::tree_cells] {
-        set master [[$inst getMaster] getName]
-        if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]
-            || [regexp {^clock_(trunk|tap)} [$inst getName]]} continue
-        set earliest 1e9
-        set latest -1e9
-        foreach sink $::tree_sinks($inst) {
-            if {![info exists arrival($sink)]} continue
-            set earliest [expr {min($earliest, $arrival($sink))}]
-            set latest [expr {max($latest, $arrival($sink))}]
+    for {set round 1} {$round <= 5} {incr round} {
+        array unset arrival
+        foreach sink $::core_sinks {
+            set arrival($sink) [get_property [sta_pin $sink] arrival_max_rise]
         }
-        if {$latest < 0} continue
-        set index [lsearch $sizes $size]
-        if {$latest > $high && $earliest > $low + $step} {
-            incr index
-        } elseif {$earliest < $low && $latest < $high - $step} {
-            incr index -1
-        } else continue
-        if {$index < 0 || $index >= [llength $sizes]} continue
-        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $sizes $index]]
-        incr swaps
-        lappend moved $inst [[ord::get_db] findMaster $master]
-        puts "ECO: clock trim [$inst getName] from $master to sg13g2_buf_[lindex $sizes $index]"
-    }
+        set values [lsort -real [lmap sink $::core_sinks {set arrival($sink)}]]
+        set count [llength $values]
+        set skew [expr {[lindex $values end] - [lindex $values 0]}]
+        set inside 0
+        set last 0
+        for {set first 0} {$first < $count} {incr first} {
+            while {$last < $count && [lindex $values $last] <= [lindex $values $first] + $window} {
+                incr last
+            }
+            if {$last - $first > $inside} {
+                set inside [expr {$last - $first}]
+                set low [lindex $values $first]
+            }
+        }
+        set high [expr {$low + $window}]
+        puts [format "ECO: window %.2f ns: core clock sinks at slow %.3f to %.3f ns, skew %.3f ns, %d outside %.3f to %.3f ns" \
+            $window [lindex $values 0] [lindex $values end] $skew [expr {$count - $inside}] $low $high]
+        if {$best ne "" && $skew >= $best} {
+            foreach {inst master} $moved {
+                $inst swapMaster $master
+            }
+            set kept [lrange $kept 0 end-[llength $moved]]
+            puts "ECO: window $window ns, clock trim round [expr {$round - 1}] undone"
+            break
+        }
+        set best $skew
+        if {$inside == $count || $round == 5} break
 
-    # A smaller buffer must keep its sinks' edges within 0.18 ns at slow,
-    # short of the 0.20 ns that the step above enlarges for
-    foreach {inst master} $moved {
-        if {[[$inst getMaster] getWidth] >= [$master getWidth]} continue
-        set slew 0.0
-        foreach sink $::tree_sinks($inst) {
-            set slew [expr {max($slew, [get_property [sta_pin $sink] slew_max_rise])}]
+        set moved {}
+        foreach inst [lreverse $::tree_cells] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]
+                || [regexp {^clock_(trunk|tap)} [$inst getName]]} continue
+            set earliest 1e9
+            set latest -1e9
+            foreach sink $::tree_sinks($inst) {
+                if {![info exists arrival($sink)]} continue
+                set earliest [expr {min($earliest, $arrival($sink))}]
+                set latest [expr {max($latest, $arrival($sink))}]
+            }
+            if {$latest < 0} continue
+            set index [lsearch $sizes $size]
+            if {$latest > $high && $earliest > $low + $step} {
+                incr index
+            } elseif {$earliest < $low && $latest < $high - $step} {
+                incr index -1
+            } else continue
+            if {$index < 0 || $index >= [llength $sizes]} continue
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $sizes $index]]
+            lappend moved $inst [[ord::get_db] findMaster $master]
+            puts "ECO: window $window ns, clock trim [$inst getName] from $master to sg13g2_buf_[lindex $sizes $index]"
         }
-        if {$slew > 0.18} {
-            $inst swapMaster $master
-            incr swaps
-            puts [format "ECO: clock trim %s back to %s, %.3f ns at slow at its clock pins" \
-                [$inst getName] [$master getName] $slew]
+
+        # A smaller buffer must keep its sinks' edges within 0.18 ns at slow,
+        # short of the 0.20 ns that the step above enlarges for
+        foreach {inst master} $moved {
+            if {[[$inst getMaster] getWidth] >= [$master getWidth]} continue
+            set slew 0.0
+            foreach sink $::tree_sinks($inst) {
+                set slew [expr {max($slew, [get_property [sta_pin $sink] slew_max_rise])}]
+            }
+            if {$slew > 0.18} {
+                $inst swapMaster $master
+                puts [format "ECO: window %s ns, clock trim %s back to %s, %.3f ns at slow at its clock pins" \
+                    $window [$inst getName] [$master getName] $slew]
+            }
         }
+        puts "ECO: window $window ns, clock trim round $round, [expr {[llength $moved] / 2}] buffers a size up or down"
+        if {[llength $moved] == 0} break
+        lappend kept {*}$moved
     }
-    puts "ECO: clock trim round $round, [expr {[llength $moved] / 2}] buffers a size up or down"
-    if {[llength $moved] == 0} break
-    incr trimmed [expr {[llength $moved] / 2}]
+    return [list $best $kept]
 }
+
+# Each kept swap undone, the last first, back to the routed tree
+proc clock_trim_undo { kept } {
+    for {set i [expr {[llength $kept] - 2}]} {$i >= 0} {incr i -2} {
+        [lindex $kept $i] swapMaster [lindex $kept [expr {$i + 1}]]
+    }
+}
+
+# The window of 0.42 ns is the aim's. In rel202-1's first ECO round its
+# first trim round moved 108 buffers and widened the skew from 0.666 to
+# 0.691 ns in the ECO's timing, so it was undone, and the final database
+# missed the 0.6 ns limit in the own clock check (0.612 ns in function,
+# 0.618 ns in shift). A wider window moves only the buffers whose sinks lie
+# further out. Trials of this trim on that routed database, in the ECO's
+# timing, gave 0.626 ns with a window of 0.56 ns, 0.590 ns with 0.58 ns,
+# 0.531 ns with 0.54 ns and 0.522 ns with 0.60 ns, and the size of the step
+# in skew from one window to the next can't be foreseen.
+# So the trim runs from the routed tree with each window from the aim's to
+# the limit's, and the one with the narrowest skew is run again and kept
+# (the first of equals).
+set trim_best_window ""
+set trim_best_skew 1e9
+foreach window {0.42 0.48 0.54 0.60} {
+    lassign [clock_trim $window] skew kept
+    puts [format "ECO: window %.2f ns gives a core clock skew of %.3f ns at slow, %d swaps" \
+        $window $skew [expr {[llength $kept] / 2}]]
+    clock_trim_undo $kept
+    if {$skew < $trim_best_skew - 0.0005} {
+        set trim_best_skew $skew
+        set trim_best_window $window
+    }
+}
+lassign [clock_trim $trim_best_window] skew kept
+set trimmed [expr {[llength $kept] / 2}]
+set swaps 1
+puts [format "ECO: clock trim kept with the window of %.2f ns: skew %.3f ns at slow, %d buffers a size up or down" \
+    $trim_best_window $skew $trimmed]
 # Any swap, an undone one too, leaves the estimator out of step with the
 # cells until the parasitics are read again: check20-2's second round undid
 # its only trim round and stopped in repair_design with EST-0104.
