@@ -455,23 +455,25 @@ again, so software should compare all 16 bits with the values that it knows.
 
 Scan test keeps its ports, its 16 chains and their scan inputs and outputs.
 The chains are stitched by placement, so their lengths come from the
-release's own run: in ``rel201-1``, the release run of 2.0.1, 16 chains of
-687 to 688 registers with 17 lockup latches, 10,993 scan registers in all, and
+release's own run: in ``rel202-1``, the release run of 2.0.2, 16 chains of
+688 to 689 registers with 17 lockup latches, 11,010 scan registers in all, and
 the tester takes their order from that run's ``scan_chains.txt`` report.
-2.0.1 reads ``scan_en`` only while ``test_mode`` is 1, so a board that
-leaves ``scan_en`` high in function no longer disturbs the chip.
+2.0.1 and 2.0.2 read ``scan_en`` only while ``test_mode`` is 1, so a board
+that leaves ``scan_en`` high in function no longer disturbs the chip.
 They hold the four ``REJECT`` registers and the registers that 2.0 adds for
 the result buffer's write select. 2.0 also carries spare cells for later
-metal-only changes. Their registers (21 in 2.0.1) are in no chain, run on
-the core clock while held in reset, and are not seen at any pin. In 2.0.1
-they add 0.31 mW of clock power.
+metal-only changes. Their registers (23 in 2.0.2) are in no chain, run on
+the core clock while held in reset, and are not seen at any pin. In 2.0.2
+they add 0.33 mW of clock power.
 
-2.0's port timing is the same target as 1.0's. The release run of 2.0.1,
-``rel201-1``, passes sign-off with the release bars, with every port budget,
+2.0's port timing is the same target as 1.0's. The release run of 2.0.2,
+``rel202-1``, passes sign-off with the release bars, with every port budget,
 setup, hold, recovery and removal check met at every corner, so the port
-timing above holds for 2.0.1 too. 2.0.1 is the layout of revision 2.0 with
-three faults mended and reads the same ``CHIP_ID`` (0x51D2). Software
-can't tell the two layouts apart, so 2.0's must not be used.
+timing above holds for 2.0.2 too. 2.0.1 is the layout of revision 2.0 with
+three faults mended, and 2.0.2 that of 2.0.1 with a fourth mended: a pixel
+FIFO overflow while ``core_clk`` is stopped is reported however many pairs
+are lost. All three read the same ``CHIP_ID`` (0x51D2). Software can't tell
+the layouts apart, so only 2.0.2's should be used.
 
 Sign-off status
 ---------------
@@ -485,5 +487,6 @@ after 1.0's release, ``signal_layers``, fails on 1.0, where one signal net
 runs on TopMetal1; that affects no pin, timing or board connection, and
 1.1 has no such net. The project README lists what was
 left out of that run and the aims that are not met. Revision 2.0, as
-release 2.0.1 (run ``rel201-1``), passes sign-off with the release bars and
-every own check, with setup +0.115 ns at slow and hold +0.030 ns at fast.
+release 2.0.2 (run ``rel202-1``), passes sign-off with the release bars and
+every own check, with setup +0.219 ns and recovery +0.192 ns at slow and
+hold +0.020 ns at fast.

@@ -1259,7 +1259,11 @@ Flow
   placed to hold the most sinks, puts back a downsized buffer whose sinks
   would then be over 0.18 ns of slew, and undoes a round that widens the
   skew. On 1.0's database it took the skew from 0.506 to 0.379 ns, against
-  the aim of 0.45 ns, for 8 ps of setup. The limit of 0.6 ns stands.
+  the aim of 0.45 ns, for 8 ps of setup. The limit of 0.6 ns stands. On
+  the first layout of 2.0.2 the first round at 0.42 ns moved 108 buffers
+  and widened the skew, and the database missed the limit, so the trim now
+  runs from the routed tree with windows of 0.42, 0.48, 0.54 and 0.60 ns
+  and keeps the one that leaves the narrowest skew.
 - Sign-off extracts the ECO's result, and where its slack check still fails
   an item, a second round repairs on that extraction. The first round
   judges the nets that it changes on placement estimates, and in

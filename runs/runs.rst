@@ -388,3 +388,13 @@ and 5% derates, from the flow's constraints (``constraints/laager_flow.sdc``).
      - release deck clean, full deck clean (5,340 s), router clean
      - 50,027 synthesized cells, 1.247 mm2, 169.7 mW; SIGNOFF PASS laager, 30 checks; every own check, gate check and floorplan rule passes
      - ``rel201-1.rst``
+   * - ``rel202-1``
+     - a45eaf2 to routing, 93a2509 ECO and finish (a first ECO at a45eaf2 failed the own clock check), 06798ab sign-off
+     - release 2.0.2: flow from an empty folder, sign-off with the release bars, then the full DRC deck on its GDS
+     - +0.192 (sign-off, recovery; setup +0.219)
+     - 0.00 (sign-off)
+     - +0.020 hold at fast (sign-off)
+     - 0
+     - release deck clean, full deck clean (4,880 s), router clean
+     - 50,261 synthesized cells, 1.243 mm2, 168.9 mW; SIGNOFF PASS laager, 30 checks; every own check, gate check and floorplan rule passes; first ECO: core clock skew 0.618 ns, over the limit
+     - ``rel202-1.rst``
